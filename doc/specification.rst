@@ -1,0 +1,409 @@
+..
+   ==========================================================================
+   specification.rst  Abelia-FIM slice specification
+   ==========================================================================
+
+===========================
+Abelia-FIM specification
+===========================
+
+Abelia-FIM is one slice of the deduplication fingerprint index merger of a
+scale-out storage controller. Each of the four slices owns a quarter of the
+fingerprint space. The slice sorts inserted entries into runs of 256, one
+4 KiB DRAM page each, flushes every run east as a page record, and answers
+lookups from the frozen run and from summaries of up to four DRAM index
+levels. It is one flat hard block, ``abelia_fim``, closed in ASAP7 at
+1.0 GHz at the slow corner (SS, 0.63 V, 100 C) on the memory release in
+which every memory is ``fakeram_256x64``.
+
+The ports, packets, results and page records, and everything that can be
+seen at the ports, are specified in the Abelia-FIM interface document. This
+document specifies the implementation behind them.
+
+1. Function
+===========
+
+Requests arrive on a 256-bit valid/ready stream at the west edge. An insert
+carries a 128-bit entry (64-bit fingerprint, 48-bit block address, 16-bit
+reference count). A lookup carries a 16-bit tag and a fingerprint.
+Configuration requests set the level enable mask, set the page address
+register, load fence keys into the summaries and seal a partial run.
+
+Inserts are sorted in groups of four by the run former and written to the
+fill bank. A full or sealed run is merged into one sorted run of 256 by a
+four-way merge tree in three passes. The sorted run waits as the sealed run
+until the frozen run has been flushed, and then becomes the frozen run. The
+frozen run is sent east as a page record of 128 beats and is searched by
+every lookup. Each lookup also searches the fence keys of every enabled
+level and returns either the hit entry or the segment of each level to
+fetch.
+
+2. Parameters and sizes
+=======================
+
+The block has one parameter. The values used are given below.
+
+.. table:: Parameters
+
+   ============ ======= ===== ==============================================
+   Name         Range   Used  Meaning
+   ============ ======= ===== ==============================================
+   ``LEVELS``   2 to 4  3     summarized DRAM index levels, one macro each
+   ============ ======= ===== ==============================================
+
+The memories are listed below. All are ``fakeram_256x64`` (16.72 um by
+42.0 um, single port, one access a cycle, read data registered in the
+macro).
+
+.. table:: Memories
+
+   ===================== ======= ===============================================
+   Role                  Count   Accesses
+   ===================== ======= ===============================================
+   bank fingerprint      4       fill write, merge read and write, probe, flush read
+   bank payload          4       fill write, merge read and write, lookup read, flush read
+   level summary         3       fence write, probe
+   ===================== ======= ===============================================
+
+A bank is a fingerprint macro and a payload macro at the same address.
+Entry i of a bank is at address i of both. The fingerprint macro holds
+entry bits [127:64] and the payload macro bits [63:0]. Every access of an
+entry reads or writes both slices in the same cycle, so the two-macro bank
+behaves exactly as one 256x128 memory did.
+
+3. Units
+========
+
+The units are listed from west to east. Each is one module.
+
+.. table:: Units
+
+   ====================== =========================================================
+   Unit                   Function
+   ====================== =========================================================
+   reset tree             three registered stages from ``rst_n`` to the units
+   request port           west input register, opcode decode, ``req_ready``
+   configuration          level enables, page address register, fence write staging
+   run former             collects four inserts, sorts them, writes the group
+   bank controller        bank roles and rotation, per-bank page address and
+                          entry count, port select of every bank macro
+   bank probe unit (x4)   key copy, 64-bit compare and probe address at one
+                          fingerprint macro, copy of entry 255
+   summary probe (x3)     the same loop over fence keys, copy of fence 255
+   merge key lane         leaf buffers, three compare nodes, source read, target write
+   merge payload lane     payload buffers steered by the key lane's selects
+   lookup sequencer       issue, fixed-latency control pipe, result assembly
+   flush engine           key and payload reads in free slots, join, page beats
+   result port            east result register
+   flush port             east flush registers with valid/ready
+   ====================== =========================================================
+
+Every memory, clock gate and cell instance stands behind a wrapper
+(``fim_sram_256x64`` and ``fim_clock_gate``).
+
+4. Lookup pipeline
+==================
+
+4.1 Stages
+----------
+
+A lookup passes the stages below, counted from the edge A at which it is
+taken. The probe units of all banks and levels work in parallel. Only the
+frozen bank's probe reads its macro, and only one-bit compare results are
+selected by bank.
+
+.. table:: Lookup stages
+
+   ============ ===============================================================
+   Edge         Stage
+   ============ ===============================================================
+   A            request in the west input register
+   A + 1        decode and issue, frozen bank and level mask captured
+   A + 2        key in every probe unit, first probe address at the macros
+   A + 2 to 9   probes 1 to 8, one a cycle
+   A + 10       final index, equal flag and segments registered
+   A + 11       payload address at the frozen bank's payload macro
+   A + 12       payload registered
+   A + 13       result assembled
+   A + 14       ``result_valid`` high at the east output register
+   ============ ===============================================================
+
+The latency is therefore L = 14 for every lookup. It does not depend on
+traffic, because a lookup is taken only when its probe and payload slots
+are free, and nothing on its path can stall once it has been taken.
+
+4.2 Bank search
+---------------
+
+The bank search is a lower bound, the first entry whose key is not below
+the lookup key. The index starts at zero. At step b, from 7 down to 0, the
+probe reads address ``{index[7:b+1], 0, b ones}``. If the word read is
+below the key, bit b of the index is set. The next address is formed from
+that compare in the same cycle, so the loop runs from the macro's read data
+through a 64-bit compare and the address select back to the macro's address
+pins.
+
+A search over 256 entries has 257 outcomes, and eight probes reach only 256
+of them, because address 255 is never read. Each bank probe unit therefore
+holds a copy of entry 255's key, written whenever address 255 of its macro
+is written, and compares it in parallel with the probes. The equal flag is
+recorded at each probe whose word is not below the key. The last such probe
+sets the answer. If every probe advanced, the copy of entry 255 decides.
+
+A lookup hits when the equal flag is set and the index is below the run's
+entry count, so fillers never hit. Because the search is a lower bound, it
+returns the first, and therefore the oldest, of equal keys.
+
+4.3 Summary search
+------------------
+
+The summary search is an upper bound, the first fence key above the lookup
+key, minus one. It uses the same loop, advancing while the fence key is not
+above the lookup key, with its own copy of fence 255. An upper bound of
+zero means that the key lies below fence 0, and the level's valid bit is
+then clear.
+
+4.4 Probe-loop timing
+---------------------
+
+The probe loop is the block's limiting path. Its budget at the slow corner
+is derived below from the macro's Liberty view and typical gate delays. The
+macro has only a typical view, so its arcs carry a 10% derate.
+
+.. table:: Probe loop budget at SS
+
+   ============================================ =========
+   Item                                         ps
+   ============================================ =========
+   macro clock to read data (218 ps + 10%)      240
+   wire from read pins to comparator            20
+   64-bit magnitude compare                     220
+   address bit and port select                  50
+   wire to address pins, with hold buffers      115
+   macro address setup (50 ps + 10%)            55
+   setup uncertainty                            30
+   **total**                                    **730**
+   ============================================ =========
+
+The total leaves 270 ps of the 1,000 ps period for the 5% derate of the
+cell and wire delays and for clock skew between the macro and itself (none)
+or the index register. The placed result is recorded in the runs table.
+
+5. Memory slots
+===============
+
+5.1 Frozen bank
+---------------
+
+The frozen bank's fingerprint macro serves lookup probes and flush reads.
+A lookup taken at edge A holds it at edges A + 2 to A + 9, and the next
+lookup can be taken at A + 8 at the earliest, so probes never overlap.
+Probes take priority, and the flush reads fingerprints in the remaining
+slots. The payload macro serves one lookup read at A + 11 and the flush's
+payload reads. The flush reads each slice in that macro's own free slots
+and joins the two halves of each entry in a small buffer, because the
+lookup's payload read would otherwise take one of the four free key slots.
+
+5.2 Other banks
+---------------
+
+The fill bank takes one write a cycle from the run former. A merge source
+takes one read a cycle and a merge target one write a cycle. A bank has one
+role at a time, so these never meet on one macro.
+
+5.3 Summaries
+-------------
+
+A fence write uses the summary macro at edge A + 2, the slot that a lookup
+taken at the same edge would use for its first probe. A lookup taken at
+A - 8 or earlier has finished its probes at A + 1, and one taken at A + 1
+starts at A + 3, so fence writes never meet probes.
+
+5.4 Slot budget
+---------------
+
+The budget for one run of 256 entries is derived below.
+
+.. table:: Slot budget per run
+
+   ============================================= ============ ===========
+   Activity                                      Cycles       Bound
+   ============================================= ============ ===========
+   fill at one insert every 4 cycles             1,024        run period
+   merge, three passes 4 to 16 to 64 to 256      at most 900  1,024
+   flush, 256 key reads in 4 free slots of 12    768 + drain  1,024
+   ============================================= ============ ===========
+
+Lookups at one in 12 use 8 of every 12 key slots of the frozen bank, which
+leaves 4 for the flush. Lookups at one in 8 use them all, so the flush
+stops for the length of such a burst.
+
+5.5 Request acceptance
+----------------------
+
+``req_ready`` is a register. Its next value is decoded from ``req_valid``
+and the opcode at the pins in the accepting cycle, because a ready formed
+from the decode stage would take a second lookup at the next edge and let
+two lookups collide on the frozen macro. About 500 ps remain for that
+decode after the 400 ps input delay. Ready is low for the 7 edges after a
+lookup is taken and while no insert can be taken. That leaves 5 open edges
+in 12, which carry one lookup and three inserts of the sustained workload.
+
+6. Bank rotation
+================
+
+Each bank is in one of the roles below.
+
+.. table:: Bank roles
+
+   ============== ======================================================
+   Role           Meaning
+   ============== ======================================================
+   free           holds nothing
+   fill           takes the groups of the run that is filling
+   merge source   read by the merge tree, written by the next pass
+   merge target   written by the merge tree, read by the next pass
+   sealed         holds a sorted run that waits for the frozen run
+   frozen         searched by lookups and read by the flush
+   ============== ======================================================
+
+A run closes when its 256th insert is taken or a ``SEAL`` is taken. At that
+moment the page address register is bound to the run and then incremented.
+The bank keeps the address and the run's entry count, and both move with
+the run to the merge target. The three passes ping-pong between two banks,
+and the result lands in the target of pass 1. When the merge ends, the
+source bank returns to free and the target becomes sealed.
+
+A sealed run becomes frozen only after the frozen run's last beat has been
+taken on the flush port. The swap takes effect for lookups taken after it.
+The old frozen bank returns to free only after the last lookup taken before
+the swap has read its payload. When no bank is free, inserts stall at
+``req_ready``.
+
+In the steady state the four banks are filling, merge source, merge target
+and frozen. A sealed run that waits for a stalled flush keeps a fifth role
+in the rotation, so inserts stall once the flush has been held back for
+about two run periods.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline is a rectangle 1.25 times wider (east-west) than tall, at 53%
+utilization of the RTL-freeze netlist and the macros. The macro area is
+eleven macros of 16.72 um by 42.0 um, 7,725 um2. The core follows from the
+synthesized cell area C as
+
+   core area = (C + 7,725 um2) / 0.53,
+   height = sqrt(core area / 1.25), width = 1.25 x height.
+
+The first estimate of 7,000 um2 of cells gives a core of 27,780 um2, about
+186 um by 149 um. The final figures stand in the README with the run that
+made them.
+
+7.2 Columns and channels
+------------------------
+
+The data flows west to east. Three macros fit one column, so the eleven
+macros form five columns, each macro with its pins facing the channel where
+its logic sits.
+
+.. table:: Regions, west to east
+
+   ============ =========================================================
+   Region       Contents
+   ============ =========================================================
+   west logic   request port, decode, configuration, run former, reset
+   column S     summary macros stacked, pins east
+   channel S    summary probe units
+   column F0    bank 0 and 1 fingerprint macros, pins east
+   channel F    bank probe units, merge key lane, fill and target staging
+   column F1    bank 2 and 3 fingerprint macros, pins west
+   column P0    bank 0 and 1 payload macros, pins east
+   channel P    merge payload lane, flush join, payload read staging
+   column P1    bank 2 and 3 payload macros, pins west
+   east logic   result assembly, page beats, output registers
+   ============ =========================================================
+
+Signals may cross the macros on M5 to M7, because the macros block M1 to
+M4 only. With ``LEVELS`` = 4 the fourth summary macro is placed as a third
+macro on top of column F0, pins east, which keeps the outline rule.
+
+7.3 Pins
+--------
+
+The west edge carries ``clk``, ``rst_n``, ``req_*``, ``scan_en`` and
+``scan_in``. The east edge carries ``result_*``, ``flush_*`` and
+``scan_out``. The north and south edges carry no pins.
+
+8. Clocking
+===========
+
+One clock, ``clk``, feeds every register and macro. The modes are listed
+below.
+
+.. table:: Modes
+
+   ======== ========= ============ =========== ==========================
+   Mode     Period    Uncertainty  ``scan_en``  Port budgets
+   ======== ========= ============ =========== ==========================
+   func     1.0 ns    30 / 8 ps    0           west in 400 ps, east out 450 ps
+   shift    10 ns     30 / 8 ps    1           40% of the period
+   ======== ========= ============ =========== ==========================
+
+Timing is checked at SS and FF with 5% on-chip variation on cells and
+wires, and with 10% on the macros, which have only a typical view. Port
+delays count from the mean clock arrival at the registers.
+
+Clock gates are the kit's ICG behind ``fim_clock_gate``, with the test
+enable on ``scan_en``, for the merge lanes, the run former, the flush
+buffer and the probe key registers. The macros' clock pins are balanced
+with the register sinks, not on a separate macro tree, because the probe
+and merge loops run between macros and registers.
+
+The block is one flat level, so its sign-off timing is its flat timing.
+
+9. Reset
+========
+
+``rst_n`` is synchronous and active low. It is registered at the west edge
+and fanned out through two further registered stages. Every clock gate is
+forced open while its stage is asserted, because a register behind a closed
+gate would otherwise keep its state through a synchronous reset. The
+request port's ready register is held low from the second stage, one edge
+before the logic enters reset, and until the third stage has released.
+
+The minimum reset is ``rst_n`` low at 4 consecutive edges, which is the
+three stages and one edge at which every register is reset. The edges at
+the ports are given in the interface document, section 9. Only control
+state is reset. Data registers behind a valid bit, and the memories, are
+not.
+
+10. Scan
+========
+
+The block has full scan with eight chains from ``scan_in[7:0]`` on the
+west edge to ``scan_out[7:0]`` on the east edge. Every flip-flop is replaced
+by the kit's SDFH scan flip-flop by a project script after the floorplan,
+because the flow's scan replacement fails on this kit. SDFH has only an
+inverted output, so the chains invert. The chains are stitched by location
+from west to east and balanced in length. In shift mode ``scan_en`` is high
+and ``clk`` runs at 100 MHz.
+
+11. Power
+=========
+
+Signals route on M1 to M7, and M8 and M9 carry power. The standard-cell
+rails on M1 and M2 reach a mesh on M8 and M9 through straps, and each
+macro's M4 supply pins are strapped over the macro. The block's supply pins
+are the M9 straps.
+
+The power estimate is eleven macros at 3 mW (one access a cycle) and 40 to
+60 mW of logic, about 0.1 W in under 0.03 mm2. The static drop limit is 3%
+of the supply on each rail, all of it the block's own. Sign-off feeds the
+grid at points on the M9 straps 50 um apart, which stand for the
+controller's connections. A feed along the whole length of every strap
+would read under 1% at any mesh pitch and could not size the grid. Drop
+figures on the macros' abstract power model are estimates.

@@ -28,7 +28,10 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=probe_ends", "+test=fence_search", "+test=flush_stall",
+                 "+test=lookup_spacing", "+test=reset_points", "+test=lookup_burst", "+test=sort_corners",
+                 "+test=config", "+test=reset_edges", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "model/fim_model_pkg.sv",

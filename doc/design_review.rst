@@ -1,0 +1,58 @@
+..
+   ==========================================================================
+   design_review.rst  Faults found in the plan and their cover
+   ==========================================================================
+
+=========================
+Abelia-FIM design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in
+it and had only the requirements and the plan. Each fault below was shown
+with a failing case. The plan was fixed as the table says, and the
+specification and the interface document carry the fixes. The bench runs
+are named by their ``+test`` argument.
+
+1. Findings
+===========
+
+The findings, their fixes and their cover are listed below.
+
+.. table:: Review findings
+
+   ==== ======== ============================================ ============================================ ==========================================
+   Id   Severity Failing case                                 Fix                                          Covered by
+   ==== ======== ============================================ ============================================ ==========================================
+   R1   high     Eight one-bit probes reach 256 of the 257    Each probe unit keeps a copy of the word at  ``probe_ends``: entries 0, 1, 254, 255 of a
+                 outcomes over 256 entries. A lookup for      address 255, written with it, and compares   full run and of an all-equal run; fence
+                 entry 255 reads 127, 191, ... 254, never     it beside the probes. No ninth read.         lookups at indices 0 and 255
+                 255, and misses. The summary has the same
+                 blind end.
+   R2   medium   A lower-bound summary search returns         The summary search is an upper bound minus   ``fence_search``: keys equal to, between,
+                 segment 6 for 0x550 with fences 0x500 and    one, and below fence 0 the valid bit is      below and above fence keys at every level
+                 0x600, and marks a key below fence 0 valid.  clear.
+   R3   high     One register held the next flushed run's     The page address is bound to a run when it   ``flush_stall``: flush held back for
+                 page address. With the flush held back,      closes, kept in its bank and moved with it;  thousands of cycles over three runs with
+                 run 2's address overwrote sealed run 1's.    ``flush_address`` comes from the frozen      their own addresses, every page checked
+                                                              bank's copy.
+   R4   medium   A ready formed at the decode stage takes     ``req_ready``'s next value is decoded from   ``lookup_spacing``: lookups offered every
+                 lookups at edges 0 and 1, and their probes   ``req_valid`` and the opcode at the pins.    cycle, taken exactly 8 apart; an RTL
+                 collide on the single-port macro.                                                         assertion of one access per macro a cycle
+                                                                                                           in every run
+   R5   medium   A synchronous reset misses registers behind  Every clock gate is forced open while its    ``reset_points``: reset in mid-group,
+                 a closed clock gate, so two stale inserts    reset stage is asserted.                     mid-merge and mid-flush, then a full run
+                 join the first run after reset.                                                           checked entry by entry; the four-state
+                                                                                                           simulation
+   R6   medium   With ``LEVELS`` = 4 four summary macros      The fourth summary macro goes on top of      the trial floorplan at ``LEVELS`` = 3 and
+                 need 168 um in a core about 153 um tall.     column F0 as a third macro, pins east.       the floorplan script's ``LEVELS`` = 4 case
+   R7   medium   A feed along every M9 strap reads under 1%   Sign-off feeds points on the M9 straps       the sign-off drop check with the stated
+                 at any mesh pitch and cannot size the grid.  50 um apart, and the grid is sized to 3%.    sources
+   R8   low      Lookups every 8 cycles take every key slot   No change. The case lies outside the         ``lookup_burst``: a burst at one in 8 for
+                 of the frozen macro, so flush, swap and      sustained workload and results stay exact.   2,000 cycles, every result and page
+                 inserts stop for the burst.                  The interface document states it.            checked, inserts resuming
+   ==== ======== ============================================ ============================================ ==========================================
+
+The budget review also put the one-cycle probe loop at about 780 ps at the
+slow corner, and about 900 ps with hold buffers on the macro's address
+pins. That is no fault, but it makes the loop the first path to close. The
+two-cycle fallback with L = 22 stays available.

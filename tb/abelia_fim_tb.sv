@@ -1,0 +1,1453 @@
+// ==========================================================================
+// abelia_fim_tb.sv  Self-checking testbench of the Abelia-FIM slice
+// ==========================================================================
+module abelia_fim_tb;
+  import fim_model_pkg::*;
+
+  localparam longint FAR         = 64'sh3FFF_FFFF_FFFF_FFFF;
+  localparam int     RESET_EDGES = 4;
+
+  // ========================================================================
+  // Ports and clock
+  // ========================================================================
+  logic         clk;
+  logic         rst_n;
+  logic         req_valid;
+  logic         req_ready;
+  logic [255:0] req_data;
+  logic         result_valid;
+  logic [127:0] result_data;
+  logic         flush_valid;
+  logic         flush_ready;
+  logic [255:0] flush_data;
+  logic         flush_last;
+  logic [31:0]  flush_address;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  abelia_fim dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .req_valid     (req_valid),
+    .req_ready     (req_ready),
+    .req_data      (req_data),
+    .result_valid  (result_valid),
+    .result_data   (result_data),
+    .flush_valid   (flush_valid),
+    .flush_ready   (flush_ready),
+    .flush_data    (flush_data),
+    .flush_last    (flush_last),
+    .flush_address (flush_address),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  real period_ns;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // ========================================================================
+  // Bench state
+  // ========================================================================
+  class queued_request;
+    request_t data;
+    longint   arrival;
+    int       hit_percent;
+    bit       workload;
+  endclass
+
+  class expected_result;
+    longint  taken;
+    result_t alternatives [$];
+    bit      workload;
+    bit      missed;
+  endclass
+
+  localparam int FLUSH_ON     = 0;
+  localparam int FLUSH_OFF    = 1;
+  localparam int FLUSH_RANDOM = 2;
+  localparam int FLUSH_UNTIL  = 3;
+  localparam int FLUSH_WANDER = 4;
+
+  fim_model       model;
+  queued_request  offered;
+  longint         offered_since;
+  expected_result result_queue [$];
+
+  string  test_name;
+  int     seed;
+  longint edge_number;
+  longint watchdog_edges;
+  bit     test_done;
+
+  // Reset tracking (e: first low sample, f: first high sample after it)
+  int     reset_edges_left;
+  bit     last_rst_n;
+  longint reset_low_edge;
+  longint reset_high_edge;
+  bit     judging;
+  int     resets_applied;
+
+  // Port tracking
+  longint last_lookup_edge;
+  bit     exact_spacing;
+  bit     flush_pending;
+  logic [255:0] pending_data;
+  logic         pending_last;
+  logic [31:0]  pending_address;
+  bit     orphan_reported;
+  int     flush_mode;
+  int     flush_percent;
+  int     flush_until_records;
+  int     wander_mode;
+  longint wander_next;
+
+  // Counts and figures
+  int     dropped_requests;
+  int     results_checked;
+  int     beats_checked;
+  int     hits_seen;
+  longint workload_first_arrival;
+  longint workload_last_accept;
+  int     workload_inserts;
+  int     workload_lookups;
+  int     latency_min;
+  int     latency_max;
+
+  logic [63:0] corner_keys [$];
+
+  // ========================================================================
+  // Reporting
+  // ========================================================================
+  class mismatch_log;
+    int     count;
+    string  lines [$];
+    longint now;
+
+    function void add(string text);
+      count++;
+      $display("[edge %0d] MISMATCH %s", now, text);
+      if (lines.size() < 64)
+        lines.push_back($sformatf("edge %0d: %s", now, text));
+      if (count >= 40) begin
+        $display("too many mismatches, run stopped");
+        $finish;
+      end
+    endfunction
+  endclass
+
+  function automatic void mismatch(string text);
+    log.add(text);
+  endfunction
+
+  // The simulator stops at the first $error outside a final block, so each mismatch is repeated here
+  final begin
+    foreach (log.lines[i])
+      $error("%s", log.lines[i]);
+    if (!test_done)
+      $display("run did not reach its end (edge %0d)", edge_number);
+    $display("summary: test %s, %0d edges, %0d results, %0d hits, %0d beats, %0d resets, %0d mismatches",
+             test_name, edge_number, results_checked, hits_seen, beats_checked, resets_applied, log.count);
+    if (log.count == 0 && test_done)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+  end
+
+  // ========================================================================
+  // Host side: request queue and the copy of what has been sent
+  // ========================================================================
+  // Kept in a class so that each helper is compiled once rather than at every call.
+  class request_host;
+    queued_request request_queue [$];
+    logic [63:0]   fence_plan [LEVELS][RUN_ENTRIES];
+    logic [3:0]    mask_plan;
+    int            entry_serial;
+    logic [15:0]   tag_serial;
+    longint        now;
+    fim_model      model;
+
+    function new(fim_model model);
+      this.model   = model;
+      mask_plan    = 4'd0;
+      entry_serial = 0;
+      tag_serial   = 16'd0;
+      now          = 0;
+      for (int n = 0; n < LEVELS; n++)
+        for (int i = 0; i < RUN_ENTRIES; i++)
+          fence_plan[n][i] = 64'd0;
+    endfunction
+
+    // Stimulus
+    function request_t noise();
+      request_t value;
+      for (int i = 0; i < 8; i++)
+        value[32*i +: 32] = $urandom;
+      return value;
+    endfunction
+
+    function logic [63:0] random_key();
+      logic [63:0] key;
+      key = {$urandom, $urandom};
+      if (key == FILLER_KEY)
+        key = key - 64'd1;
+      return key;
+    endfunction
+
+    // Address carries a serial number, so any loss or reordering is visible
+    function entry_t new_entry(logic [63:0] key);
+      entry_serial++;
+      return make_entry(key, {16'hAB00 | 16'($urandom_range(255)), 32'(entry_serial)}, 16'($urandom));
+    endfunction
+
+    function void push(request_t data, longint arrival = 0, int hit_percent = -1, bit workload = 0);
+      queued_request item;
+      item             = new();
+      item.data        = data;
+      item.arrival     = (arrival == 0) ? now + 1 : arrival;
+      item.hit_percent = hit_percent;
+      item.workload    = workload;
+      request_queue.push_back(item);
+    endfunction
+
+    function void push_insert(logic [63:0] key, longint arrival = 0, bit workload = 0);
+      push(insert_request(new_entry(key), noise()), arrival, -1, workload);
+    endfunction
+
+    function void push_entry(entry_t entry);
+      push(insert_request(entry, noise()));
+    endfunction
+
+    function void push_lookup(logic [63:0] key, longint arrival = 0);
+      tag_serial++;
+      push(lookup_request(tag_serial, key, noise()), arrival);
+    endfunction
+
+    // Key picked from the searched run when the lookup is first offered
+    function void push_lookup_choose(int hit_percent, longint arrival = 0, bit workload = 0);
+      tag_serial++;
+      push(lookup_request(tag_serial, 64'd0, noise()), arrival, hit_percent, workload);
+    endfunction
+
+    function void push_set_levels(logic [3:0] mask);
+      mask_plan = mask;
+      push(set_levels_request(mask, noise()));
+    endfunction
+
+    function void push_set_page(logic [31:0] page);
+      push(set_page_request(page, noise()));
+    endfunction
+
+    function void push_fence(int level, int index, logic [63:0] key);
+      if (level < LEVELS)
+        fence_plan[level][index] = key;
+      push(load_fence_request(2'(level), 8'(index), key, noise()));
+    endfunction
+
+    function void push_seal();
+      push(plain_request(OP_SEAL, noise()));
+    endfunction
+
+    function void push_plain(logic [3:0] opcode);
+      push(plain_request(opcode, noise()));
+    endfunction
+
+    function logic [63:0] fence_neighbour_key();
+      int          level;
+      int          index;
+      logic [63:0] key;
+      level = $urandom_range(LEVELS - 1);
+      index = $urandom_range(RUN_ENTRIES - 1);
+      key   = fence_plan[level][index];
+      case ($urandom_range(2))
+        0: key = key - 64'd1;
+        1: key = key + 64'd1;
+        default: ;
+      endcase
+      return key;
+    endfunction
+
+    function void choose_lookup_key(queued_request item);
+      fim_run      run;
+      logic [63:0] key;
+      run = model.searched_run();
+      if (run != null && run.real_count > 0 && $urandom_range(99) < item.hit_percent)
+        key = key_of(run.entries[$urandom_range(run.real_count - 1)]);
+      else if ($urandom_range(3) == 0)
+        key = fence_neighbour_key();
+      else
+        key = random_key();
+      item.data[127:64] = key;
+    endfunction
+
+    // Fence plans
+    function void plan_level(int level, int style);
+      logic [63:0] base;
+      logic [63:0] key;
+      logic [63:0] keys [RUN_ENTRIES];
+      int          j;
+      case (style)
+        // spread over the key space, fence 0 well above zero
+        0: begin
+          base = {8'h00, 8'h01 + 8'($urandom_range(15)), $urandom, 16'h0};
+          for (int i = 0; i < RUN_ENTRIES; i++)
+            keys[i] = base + 64'(i) * 64'h00FE_0000_0000_0000 + {24'd0, 8'($urandom), $urandom};
+        end
+        // random keys, sorted and made distinct
+        1: begin
+          for (int i = 0; i < RUN_ENTRIES; i++)
+            keys[i] = {$urandom, $urandom} >> 1;
+          for (int i = 1; i < RUN_ENTRIES; i++) begin
+            key = keys[i];
+            j   = i - 1;
+            while (j >= 0 && keys[j] > key) begin
+              keys[j+1] = keys[j];
+              j--;
+            end
+            keys[j+1] = key;
+          end
+          for (int i = 1; i < RUN_ENTRIES; i++)
+            if (keys[i] <= keys[i-1])
+              keys[i] = keys[i-1] + 64'd1;
+        end
+        // dense, three apart
+        2: begin
+          base = {1'b0, $urandom, 31'd0};
+          for (int i = 0; i < RUN_ENTRIES; i++)
+            keys[i] = base + 64'(3 * i);
+        end
+        // packed against the top of the key space, fence 255 one below all ones
+        default: begin
+          for (int i = 0; i < RUN_ENTRIES; i++)
+            keys[i] = FILLER_KEY - 64'(5 * (RUN_ENTRIES - 1 - i)) - 64'd1;
+        end
+      endcase
+      for (int i = 0; i < RUN_ENTRIES; i++)
+        fence_plan[level][i] = keys[i];
+    endfunction
+
+    function void push_level(int level);
+      for (int i = 0; i < RUN_ENTRIES; i++)
+        push_fence(level, i, fence_plan[level][i]);
+    endfunction
+
+    function void load_all_levels(int style_0, int style_1, int style_2, logic [3:0] mask);
+      plan_level(0, style_0);
+      plan_level(1, style_1);
+      plan_level(2, style_2);
+      for (int n = 0; n < LEVELS; n++)
+        push_level(n);
+      push_set_levels(mask);
+    endfunction
+
+    // Traffic patterns
+    // Lookup at A, inserts at A + 2, A + 6, A + 10: the inserts in the lookup's closed edges
+    // wait to A + 8 and A + 9, so a block that meets the interface never falls behind.
+    function void push_workload(longint start, int periods, int hit_percent, bit workload);
+      for (int j = 0; j < periods; j++) begin
+        push_lookup_choose(hit_percent, start + 12 * j, workload);
+        for (int k = 0; k < 3; k++)
+          push_insert(random_key(), start + 12 * j + 2 + 4 * k, workload);
+      end
+    endfunction
+
+    function void push_run(int count);
+      for (int i = 0; i < count; i++)
+        push_insert(random_key());
+    endfunction
+  endclass
+
+  request_host host;
+  mismatch_log log;
+
+  // ========================================================================
+  // Edge evaluation
+  // ========================================================================
+  // Runs just after each falling edge: drives the inputs for the next rising edge, samples the
+  // outputs that this edge will see, and applies the edge to the model.
+  function automatic void step();
+    longint         n;
+    bit             taken;
+    bit             in_drop;
+    bit             in_grace;
+    bit             hold_low;
+    bit             result_seen;
+    bit             flush_seen;
+    bit             flush_taken;
+    logic [3:0]     opcode;
+    int             latency;
+    bit             matched;
+    string          text;
+    expected_result expected;
+    expected_result head;
+
+    n       = edge_number + 1;
+    log.now = n;
+
+    if (n > watchdog_edges) begin
+      edge_number = n;
+      mismatch($sformatf("watchdog: %0d edges", watchdog_edges));
+      $finish;
+    end
+
+    // Reset pin
+    rst_n = (reset_edges_left == 0);
+    if (reset_edges_left > 0)
+      reset_edges_left--;
+    if (!rst_n && last_rst_n) begin
+      reset_low_edge  = n;
+      reset_high_edge = FAR;
+      resets_applied++;
+    end
+    if (rst_n && !last_rst_n)
+      reset_high_edge = n;
+    last_rst_n = rst_n;
+
+    in_drop  = (reset_low_edge > 0) && n >= reset_low_edge && n <= reset_low_edge + 2;
+    in_grace = (reset_low_edge > 0) && n >= reset_low_edge + 1 && n <= reset_low_edge + 3;
+    hold_low = (reset_low_edge > 0) && n >= reset_low_edge + 3 && n <= reset_high_edge + 3;
+
+    // Flush ready
+    case (flush_mode)
+      FLUSH_ON:     flush_ready = 1'b1;
+      FLUSH_OFF:    flush_ready = 1'b0;
+      FLUSH_RANDOM: flush_ready = ($urandom_range(99) < flush_percent);
+      FLUSH_UNTIL:  flush_ready = (model.records_sent < flush_until_records);
+      default: begin
+        // held high, held low, or random at a random duty, changed every 100 to 1,600 cycles
+        if (n >= wander_next) begin
+          wander_mode   = $urandom_range(4);
+          flush_percent = 5 + $urandom_range(90);
+          wander_next   = n + 100 + $urandom_range(1500);
+        end
+        case (wander_mode)
+          0:       flush_ready = 1'b1;
+          1:       flush_ready = 1'b0;
+          default: flush_ready = ($urandom_range(99) < flush_percent);
+        endcase
+      end
+    endcase
+
+    // Request offer, held until taken
+    if (offered == null && host.request_queue.size() > 0 && host.request_queue[0].arrival <= n) begin
+      offered       = host.request_queue.pop_front();
+      offered_since = n;
+      if (offered.hit_percent >= 0)
+        host.choose_lookup_key(offered);
+    end
+    if (offered != null) begin
+      req_valid = 1'b1;
+      req_data  = offered.data;
+    end else begin
+      req_valid = 1'b0;
+      req_data  = host.noise();
+    end
+    opcode = req_data[255:252];
+    taken  = req_valid && (req_ready === 1'b1);
+
+    // Request port rules
+    if (reset_low_edge > 0 && n >= reset_low_edge + 3) begin
+      if (req_ready !== 1'b0 && req_ready !== 1'b1)
+        mismatch($sformatf("req_ready is %b", req_ready));
+      if (hold_low && req_ready !== 1'b0)
+        mismatch($sformatf("req_ready high during reset (rst_n low from edge %0d, high from %0d)",
+                           reset_low_edge, reset_high_edge));
+      if (!hold_low && last_lookup_edge > 0 && n - last_lookup_edge >= 1 && n - last_lookup_edge <= 7 && req_ready !== 1'b0)
+        mismatch($sformatf("req_ready high %0d edges after the lookup taken at edge %0d", n - last_lookup_edge, last_lookup_edge));
+      if (judging && n == reset_high_edge + 4 && offered != null && offered_since <= reset_high_edge + 1 && !taken)
+        mismatch($sformatf("request held from edge %0d not taken at edge %0d, four edges after reset ended",
+                           offered_since, n));
+      if (judging && exact_spacing && !hold_low && last_lookup_edge > 0 && n == last_lookup_edge + LOOKUP_SPACING &&
+          offered != null && offered_since <= last_lookup_edge + 1 && opcode != OP_INSERT && opcode != OP_SEAL && !taken)
+        mismatch($sformatf("request offered since edge %0d not taken at edge %0d, 8 after the lookup",
+                           offered_since, n));
+    end
+
+    // Results
+    result_seen = (result_valid === 1'b1);
+    if (judging) begin
+      if (result_valid !== 1'b0 && result_valid !== 1'b1)
+        mismatch($sformatf("result_valid is %b", result_valid));
+      if (result_seen) begin
+        if (result_queue.size() == 0) begin
+          mismatch($sformatf("result_valid high with no lookup outstanding, data %h", result_data));
+        end else begin
+          head    = result_queue.pop_front();
+          latency = int'(n - head.taken - 1);
+          if (head.workload || test_name != "workload") begin
+            if (latency < latency_min)
+              latency_min = latency;
+            if (latency > latency_max)
+              latency_max = latency;
+          end
+          if (latency != LATENCY)
+            mismatch($sformatf("lookup taken at edge %0d: latency %0d, expected %0d", head.taken, latency, LATENCY));
+          matched = 0;
+          foreach (head.alternatives[i])
+            if (result_data === head.alternatives[i])
+              matched = 1;
+          if (!matched) begin
+            text = "";
+            foreach (head.alternatives[i])
+              text = {text, $sformatf(" %h", head.alternatives[i])};
+            mismatch($sformatf("lookup taken at edge %0d: result %h, expected%s", head.taken, result_data, text));
+          end
+          if (result_data[36] === 1'b1)
+            hits_seen++;
+          results_checked++;
+        end
+      end else begin
+        while (result_queue.size() > 0 && result_queue[0].taken + LATENCY + 1 <= n) begin
+          if (in_grace) begin
+            void'(result_queue.pop_front());
+          end else if (!result_queue[0].missed) begin
+            mismatch($sformatf("no result at edge %0d for the lookup taken at edge %0d",
+                               result_queue[0].taken + LATENCY + 1, result_queue[0].taken));
+            result_queue[0].missed = 1;
+            break;
+          end else if (result_queue[0].taken + LATENCY + 65 <= n) begin
+            void'(result_queue.pop_front());
+          end else begin
+            break;
+          end
+        end
+      end
+    end
+
+    // Flush port, first part: valid and stability
+    flush_seen  = (flush_valid === 1'b1);
+    flush_taken = flush_seen && flush_ready;
+    if (judging) begin
+      if (flush_valid !== 1'b0 && flush_valid !== 1'b1)
+        mismatch($sformatf("flush_valid is %b", flush_valid));
+      if (flush_seen && flush_last !== 1'b0 && flush_last !== 1'b1)
+        mismatch($sformatf("flush_last is %b", flush_last));
+      if (flush_pending && !in_grace) begin
+        if (!flush_seen)
+          mismatch("flush_valid fell before its beat was taken");
+        else if (flush_data !== pending_data || flush_last !== pending_last || flush_address !== pending_address)
+          mismatch("flush beat changed before it was taken");
+      end
+      if (flush_seen) begin
+        text = model.valid_seen();
+        if (text != "" && !orphan_reported) begin
+          mismatch(text);
+          orphan_reported = 1;
+        end
+      end
+    end
+
+    // Request taken at this edge
+    if (taken) begin
+      if (opcode == OP_LOOKUP)
+        last_lookup_edge = n;
+      if (!judging || in_drop || hold_low) begin
+        dropped_requests++;
+      end else begin
+        if (model.take(offered.data)) begin
+          expected          = new();
+          expected.taken    = n;
+          expected.workload = offered.workload;
+          expected.missed   = 0;
+          foreach (model.alternatives[i])
+            expected.alternatives.push_back(model.alternatives[i]);
+          result_queue.push_back(expected);
+        end
+        if (model.misuse != "") begin
+          mismatch({"bench misuse: ", model.misuse});
+          model.misuse = "";
+        end
+        if (offered.workload) begin
+          workload_last_accept = n;
+          if (opcode == OP_INSERT)
+            workload_inserts++;
+          if (opcode == OP_LOOKUP)
+            workload_lookups++;
+        end
+      end
+      offered = null;
+    end
+
+    // Flush port, second part: beat taken
+    if (judging && flush_taken && model.record_open) begin
+      text = model.beat_taken(flush_data, flush_last, flush_address);
+      if (text != "")
+        mismatch(text);
+      beats_checked++;
+    end
+    flush_pending   = judging && flush_seen && !flush_ready;
+    pending_data    = flush_data;
+    pending_last    = flush_last;
+    pending_address = flush_address;
+
+    // Logic reset acts at e + 3
+    if (reset_low_edge > 0 && n == reset_low_edge + 3) begin
+      model.reset();
+      result_queue.delete();
+      flush_pending   = 0;
+      orphan_reported = 0;
+      judging         = 1;
+      host.mask_plan       = 4'd0;
+    end
+
+    edge_number = n;
+    host.now    = n;
+  endfunction
+
+  // ========================================================================
+  // Test sequences
+  // ========================================================================
+  // A class, so that the simulator builds each task once instead of inlining it at every call.
+  class test_sequences;
+    // Waits
+    task cycles(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    task apply_reset(int length);
+      reset_edges_left = length;
+      @(posedge clk);
+      while (reset_high_edge == FAR || edge_number < reset_high_edge)
+        @(posedge clk);
+    endtask
+
+    task wait_release();
+      while (reset_low_edge == 0 || reset_high_edge == FAR || edge_number < reset_high_edge)
+        @(posedge clk);
+    endtask
+
+    task wait_requests(int limit = 20000);
+      longint start;
+      start = edge_number;
+      while (host.request_queue.size() > 0 || offered != null) begin
+        @(posedge clk);
+        if (edge_number - start > limit) begin
+          mismatch($sformatf("requests still waiting after %0d cycles (%0d queued)", limit, host.request_queue.size()));
+          return;
+        end
+      end
+    endtask
+
+    task wait_results();
+      while (result_queue.size() > 0)
+        @(posedge clk);
+    endtask
+
+    // Waits until run 'number' has its record open on the flush port
+    task wait_record_open(int number, int limit = 8000);
+      longint start;
+      start = edge_number;
+      while (!(model.records_sent == number && model.record_open)) begin
+        @(posedge clk);
+        if (edge_number - start > limit) begin
+          mismatch($sformatf("record %0d not shown within %0d cycles", number, limit));
+          return;
+        end
+      end
+    endtask
+
+    task wait_beats(int count, int limit = 8000);
+      longint start;
+      start = edge_number;
+      while (!(model.record_open && model.beat >= count)) begin
+        @(posedge clk);
+        if (edge_number - start > limit) begin
+          mismatch($sformatf("beat %0d not taken within %0d cycles", count, limit));
+          return;
+        end
+      end
+    endtask
+
+    // Every request taken, every result seen and every closed run sent
+    task drain(int limit = 20000);
+      longint start;
+      flush_mode = FLUSH_ON;
+      wait_requests(limit);
+      wait_results();
+      start = edge_number;
+      while (model.pending_records() > 0) begin
+        @(posedge clk);
+        if (edge_number - start > limit) begin
+          mismatch($sformatf("%0d page records not sent within %0d cycles", model.pending_records(), limit));
+          return;
+        end
+      end
+    endtask
+
+    task finish_run();
+      drain();
+      cycles(40);
+      if (model.filling.size() > 0)
+        mismatch($sformatf("bench left %0d entries in an open run", model.filling.size()));
+      test_done = 1;
+      $finish;
+    endtask
+
+    // Tests
+    // Sustained workload: one insert every 4 cycles with one lookup every 12, nine runs
+    task test_workload();
+      longint start;
+      wait_release();
+      host.load_all_levels(0, 1, 2, 4'b0111);
+      flush_mode = FLUSH_ON;
+      wait_requests();
+      cycles(16);
+      start                  = edge_number + 8;
+      workload_first_arrival = start;
+      host.push_workload(start, 768, 85, 1);
+      wait_requests(20000);
+      wait_results();
+      $display("FIGURE workload_cycles %0d", workload_last_accept - workload_first_arrival + 1);
+      $display("FIGURE workload_inserts %0d", workload_inserts);
+      $display("FIGURE workload_lookups %0d", workload_lookups);
+      $display("FIGURE lookup_latency_min %0d", latency_min);
+      $display("FIGURE lookup_latency_max %0d", latency_max);
+      if (workload_inserts != 2304 || workload_lookups != 768)
+        mismatch($sformatf("workload took %0d inserts and %0d lookups", workload_inserts, workload_lookups));
+      finish_run();
+    endtask
+
+    // Search ends: entries 0, 1, 254, 255 and fences 0 and 255
+    task test_probe_ends();
+      fim_run      run;
+      logic [63:0] keys [$];
+      logic [63:0] key;
+      logic [63:0] low;
+      logic [63:0] high;
+      int          order [RUN_ENTRIES];
+      int          swap;
+      int          pick;
+
+      wait_release();
+      host.load_all_levels(1, 0, 3, 4'b0111);
+      flush_mode          = FLUSH_UNTIL;
+      flush_until_records = 0;
+
+      // Run 0: distinct keys in random order, every entry looked up
+      host.push_run(RUN_ENTRIES);
+      wait_record_open(0);
+      run = model.searched_run();
+      for (int i = 0; i < RUN_ENTRIES; i++)
+        host.push_lookup(key_of(run.entries[i]));
+      host.push_lookup(key_of(run.entries[0]) - 64'd1);
+      host.push_lookup(key_of(run.entries[255]) + 64'd1);
+      host.push_lookup(key_of(run.entries[0]) + (key_of(run.entries[1]) - key_of(run.entries[0])) / 2);
+      host.push_lookup(key_of(run.entries[254]) + (key_of(run.entries[255]) - key_of(run.entries[254])) / 2);
+      host.push_lookup(64'd0);
+      host.push_lookup(FILLER_KEY);
+      for (int n = 0; n < LEVELS; n++) begin
+        host.push_lookup(host.fence_plan[n][0]);
+        host.push_lookup(host.fence_plan[n][0] - 64'd1);
+        host.push_lookup(host.fence_plan[n][0] + 64'd1);
+        host.push_lookup(host.fence_plan[n][1]);
+        host.push_lookup(host.fence_plan[n][254]);
+        host.push_lookup(host.fence_plan[n][255] - 64'd1);
+        host.push_lookup(host.fence_plan[n][255]);
+        host.push_lookup(host.fence_plan[n][255] + 64'd1);
+      end
+      wait_requests();
+      wait_results();
+      flush_until_records = 1;
+
+      // Run 1: every entry equal, the oldest must answer
+      key = host.random_key();
+      for (int i = 0; i < RUN_ENTRIES; i++)
+        host.push_insert(key);
+      wait_record_open(1);
+      host.push_lookup(key);
+      host.push_lookup(key - 64'd1);
+      host.push_lookup(key + 64'd1);
+      wait_requests();
+      wait_results();
+      flush_until_records = 2;
+
+      // Run 2: entries 0 to 254 equal, entry 255 above them and inserted first
+      low  = host.random_key() >> 1;
+      high = low + 64'h0000_0100_0000_0000;
+      host.push_insert(high);
+      for (int i = 1; i < RUN_ENTRIES; i++)
+        host.push_insert(low);
+      wait_record_open(2);
+      host.push_lookup(high);
+      host.push_lookup(low);
+      host.push_lookup(high - 64'd1);
+      host.push_lookup(high + 64'd1);
+      host.push_lookup(low + 64'd1);
+      wait_requests();
+      wait_results();
+      flush_until_records = 3;
+
+      // Run 3: one small key, then 253 equal keys, then an equal pair at 254 and 255
+      low  = host.random_key() >> 2;
+      key  = low + 64'h0000_0010_0000_0000;
+      high = key + 64'h0000_0010_0000_0000;
+      for (int i = 0; i < RUN_ENTRIES; i++)
+        order[i] = i;
+      for (int i = RUN_ENTRIES - 1; i > 0; i--) begin
+        pick        = $urandom_range(i);
+        swap        = order[i];
+        order[i]    = order[pick];
+        order[pick] = swap;
+      end
+      for (int i = 0; i < RUN_ENTRIES; i++) begin
+        if (order[i] == 0)
+          host.push_insert(low);
+        else if (order[i] >= 254)
+          host.push_insert(high);
+        else
+          host.push_insert(key);
+      end
+      wait_record_open(3);
+      host.push_lookup(low);
+      host.push_lookup(key);
+      host.push_lookup(high);
+      host.push_lookup(high + 64'd1);
+      host.push_lookup(low - 64'd1);
+      wait_requests();
+      wait_results();
+
+      // Run 4: entry 255 holds the largest key below the filler key
+      for (int i = 0; i < RUN_ENTRIES - 1; i++)
+        host.push_insert(host.random_key() >> 1);
+      host.push_insert(FILLER_KEY - 64'd1);
+      flush_until_records = 4;
+      wait_record_open(4);
+      host.push_lookup(FILLER_KEY - 64'd1);
+      host.push_lookup(FILLER_KEY);
+      wait_requests();
+      wait_results();
+      finish_run();
+    endtask
+
+    // Summary search: keys equal to, between, below and above fences at every level
+    task test_fence_search();
+      logic [3:0]  masks [10];
+      logic [63:0] step;
+      int          count;
+      int          index;
+
+      masks = '{4'b0111, 4'b0001, 4'b0010, 4'b0100, 4'b0011, 4'b0101, 4'b0110, 4'b0000, 4'b1111, 4'b1000};
+      wait_release();
+      host.load_all_levels(0, 1, 2, 4'b0111);
+      flush_mode = FLUSH_ON;
+      count      = 0;
+      for (int n = 0; n < LEVELS; n++) begin
+        for (int i = 0; i < RUN_ENTRIES; i++) begin
+          host.push_lookup(host.fence_plan[n][i]);
+          count++;
+          if (count % 48 == 0)
+            host.push_set_levels(masks[(count / 48) % 10]);
+          if (i % 4 == 0) begin
+            index = $urandom_range(RUN_ENTRIES - 2);
+            step  = host.fence_plan[n][index + 1] - host.fence_plan[n][index];
+            host.push_lookup(host.fence_plan[n][index] + step / 2);
+            host.push_lookup(host.fence_plan[n][index + 1] - 64'd1);
+            host.push_lookup(host.fence_plan[n][index] + 64'd1);
+          end
+        end
+        host.push_set_levels(4'b0111);
+        host.push_lookup(host.fence_plan[n][0] - 64'd1);
+        host.push_lookup(64'd0);
+        host.push_lookup(host.fence_plan[n][255] + 64'd1);
+        host.push_lookup(FILLER_KEY);
+        wait_requests();
+      end
+
+      // A second plan with fence 255 just below all ones
+      host.push_set_levels(4'b0000);
+      host.plan_level(1, 3);
+      host.push_level(1);
+      host.push_set_levels(4'b0111);
+      for (int i = 0; i < 16; i++) begin
+        host.push_lookup(host.fence_plan[1][255 - i]);
+        host.push_lookup(host.fence_plan[1][255 - i] + 64'd1);
+      end
+      host.push_lookup(FILLER_KEY);
+      host.push_lookup(host.fence_plan[1][0] - 64'd1);
+      wait_requests();
+      wait_results();
+      finish_run();
+    endtask
+
+    // Flush held back for thousands of cycles across three runs with their own pages
+    task test_flush_stall();
+      longint first_valid;
+      wait_release();
+      flush_mode = FLUSH_OFF;
+
+      host.push_set_page(32'h1000_0000);
+      host.push_run(RUN_ENTRIES);
+      host.push_run(128);
+      host.push_set_page(32'h2222_0000);
+      host.push_run(128);
+      host.push_run(RUN_ENTRIES - 1);
+      host.push_set_page(32'h3333_3333);
+      host.push_run(1);
+      wait_requests();
+      wait_record_open(0);
+      first_valid = edge_number;
+
+      // The frozen run answers while its record waits
+      for (int i = 0; i < 40; i++)
+        host.push_lookup_choose(90);
+      wait_requests();
+      wait_results();
+
+      // A fourth run without a page of its own takes the next address
+      host.push_run(RUN_ENTRIES);
+      for (int i = 0; i < 8; i++)
+        host.push_lookup_choose(90);
+      while (edge_number < first_valid + 6000)
+        @(posedge clk);
+      if (model.records_sent != 0)
+        mismatch("a record was sent while flush_ready was low");
+      flush_mode = FLUSH_ON;
+      drain();
+      if (model.records_sent != 4)
+        mismatch($sformatf("%0d records sent, 4 expected", model.records_sent));
+      finish_run();
+    endtask
+
+    // Lookups offered every cycle are taken exactly 8 apart
+    task test_lookup_spacing();
+      wait_release();
+      host.load_all_levels(1, 2, 0, 4'b0111);
+      flush_mode          = FLUSH_UNTIL;
+      flush_until_records = 0;
+      host.push_run(RUN_ENTRIES);
+      wait_record_open(0);
+      exact_spacing = 1;
+      for (int i = 0; i < 200; i++)
+        host.push_lookup_choose(80);
+      wait_requests();
+      for (int i = 0; i < 40; i++) begin
+        host.push_lookup_choose(80);
+        case (i % 5)
+          0: host.push_plain(OP_NOP);
+          1: host.push_set_levels(4'b0111);
+          2: host.push_plain(4'(7 + i % 9));
+          3: host.push_set_page(32'(i));
+          default: host.push_plain(OP_SEAL);
+        endcase
+      end
+      wait_requests();
+      wait_results();
+      exact_spacing       = 0;
+      flush_until_records = 1;
+      finish_run();
+    endtask
+
+    // Reset in mid-group, mid-merge, mid-flush and mid-seal, each followed by a full run
+    task test_reset_points();
+      fim_run      run;
+      logic [63:0] old_keys [$];
+      wait_release();
+      flush_mode = FLUSH_ON;
+
+      // Mid-group: two inserts wait in the run former
+      host.push_run(RUN_ENTRIES + 2);
+      wait_requests();
+      cycles(1);
+      apply_reset(RESET_EDGES);
+      host.push_run(RUN_ENTRIES);
+      drain();
+
+      // Mid-merge
+      host.push_run(RUN_ENTRIES);
+      wait_requests();
+      cycles(150);
+      apply_reset(RESET_EDGES + 1);
+      host.push_run(RUN_ENTRIES);
+      drain();
+
+      // Mid-flush, with lookups in flight
+      flush_mode    = FLUSH_RANDOM;
+      flush_percent = 40;
+      host.push_run(2 * RUN_ENTRIES);
+      wait_record_open(model.records_sent);
+      run = model.searched_run();
+      for (int i = 0; i < 8; i++)
+        old_keys.push_back(key_of(run.entries[8 * i]));
+      wait_beats(40);
+      for (int i = 0; i < 3; i++)
+        host.push_lookup_choose(100);
+      wait_requests();
+      cycles(6);
+      apply_reset(RESET_EDGES);
+      flush_mode = FLUSH_ON;
+      foreach (old_keys[i])
+        host.push_lookup(old_keys[i]);
+      wait_requests();
+      wait_results();
+
+      // The first run after it, checked entry by entry and searched
+      flush_mode          = FLUSH_UNTIL;
+      flush_until_records = 0;
+      host.push_run(RUN_ENTRIES);
+      wait_record_open(0);
+      for (int i = 0; i < 24; i++)
+        host.push_lookup_choose(90);
+      foreach (old_keys[i])
+        host.push_lookup(old_keys[i]);
+      wait_requests();
+      wait_results();
+      drain();
+
+      // Mid-seal
+      host.push_run(100);
+      host.push_seal();
+      wait_requests();
+      cycles(2);
+      apply_reset(RESET_EDGES);
+      host.push_run(RUN_ENTRIES);
+      drain();
+      finish_run();
+    endtask
+
+    // A lookup burst at one in 8 for 2,000 cycles inside the workload
+    task test_lookup_burst();
+      longint start;
+      int     sent_before;
+      wait_release();
+      host.load_all_levels(0, 1, 2, 4'b0111);
+      flush_mode = FLUSH_ON;
+      wait_requests();
+      start = edge_number + 8;
+      host.push_workload(start, 200, 85, 0);
+      start = start + 12 * 200;
+      for (int i = 0; i < 250; i++)
+        host.push_lookup_choose(85, start + 8 * i);
+      for (int i = 0; i < 500; i++)
+        host.push_insert(host.random_key(), start + 4 * i);
+      start = start + 2000;
+      host.push_workload(start, 150, 85, 0);
+      while (edge_number < start)
+        @(posedge clk);
+      sent_before = model.records_sent;
+      wait_requests(20000);
+      host.push_seal();
+      drain();
+      if (model.records_sent <= sent_before)
+        mismatch("no page record after the burst");
+      finish_run();
+    endtask
+
+    // Sorting and merging corner cases
+    task test_sort_corners();
+      logic [63:0] key;
+      logic [63:0] base;
+      int          number;
+      number = 0;
+      wait_release();
+      flush_mode          = FLUSH_UNTIL;
+      flush_until_records = 0;
+
+      // Reverse order
+      base = host.random_key() >> 1;
+      for (int i = 0; i < RUN_ENTRIES; i++)
+        host.push_insert(base + 64'(1000 * (RUN_ENTRIES - i)));
+      corner_lookups(number, 8);
+      number++;
+
+      // All equal
+      key = host.random_key();
+      for (int i = 0; i < RUN_ENTRIES; i++)
+        host.push_insert(key);
+      corner_keys.push_back(key);
+      corner_lookups(number, 2);
+      number++;
+
+      // Duplicates inside and across groups of four
+      base = host.random_key() >> 1;
+      for (int i = 0; i < RUN_ENTRIES; i++)
+        host.push_insert(base + 64'((i / 2) % 8));
+      corner_lookups(number, 8);
+      number++;
+
+      // Duplicates across merge passes: equal keys 64 and 128 entries apart
+      base = host.random_key() >> 1;
+      for (int i = 0; i < RUN_ENTRIES; i++)
+        host.push_insert(base + 64'((i * 7) % 64));
+      corner_lookups(number, 8);
+      number++;
+
+      // Already sorted, with keys 0 and one below all ones
+      host.push_insert(64'd0);
+      for (int i = 1; i < RUN_ENTRIES - 1; i++)
+        host.push_insert(64'(i) << 52);
+      host.push_insert(FILLER_KEY - 64'd1);
+      corner_keys.push_back(64'd0);
+      corner_keys.push_back(FILLER_KEY - 64'd1);
+      corner_lookups(number, 4);
+      number++;
+
+      // A small pool of keys in random order
+      base = host.random_key() >> 1;
+      for (int i = 0; i < RUN_ENTRIES; i++)
+        host.push_insert(base + 64'($urandom_range(7)) * 64'h1_0000);
+      corner_lookups(number, 8);
+      number++;
+
+      // Sealed partial run: two real entries with the filler key, one with the filler's payload
+      for (int i = 0; i < 37; i++) begin
+        if (i == 5)
+          host.push_insert(FILLER_KEY);
+        else if (i == 30)
+          host.push_entry(FILLER_ENTRY);
+        else
+          host.push_insert(host.random_key());
+      end
+      host.push_seal();
+      host.push_seal();
+      corner_keys.push_back(FILLER_KEY);
+      corner_lookups(number, 8);
+      number++;
+
+      // Sealed single entry; the filler key must miss
+      host.push_insert(host.random_key() >> 3);
+      host.push_seal();
+      corner_keys.push_back(FILLER_KEY);
+      corner_lookups(number, 2);
+      number++;
+
+      // Sealed run of 255, then a full run followed at once by a SEAL that does nothing
+      host.push_run(RUN_ENTRIES - 1);
+      host.push_seal();
+      corner_keys.push_back(FILLER_KEY);
+      corner_lookups(number, 8);
+      number++;
+      host.push_run(RUN_ENTRIES);
+      host.push_seal();
+      corner_lookups(number, 4);
+      number++;
+
+      host.push_seal();
+      finish_run();
+    endtask
+
+    // Lets record 'number' open, then looks up its entries while the record waits
+    task corner_lookups(int number, int count);
+      flush_until_records = number;
+      wait_requests();
+      wait_record_open(number);
+      foreach (corner_keys[i])
+        host.push_lookup(corner_keys[i]);
+      corner_keys.delete();
+      for (int i = 0; i < count; i++)
+        host.push_lookup_choose(100);
+      host.push_lookup_choose(0);
+      wait_requests();
+      wait_results();
+      flush_until_records = number + 1;
+    endtask
+
+    // Configuration: SET_LEVELS, LOAD_FENCE reloads, SET_PAGE around a run's close, reserved codes
+    task test_config();
+      logic [63:0] key;
+      wait_release();
+      flush_mode = FLUSH_ON;
+      host.load_all_levels(0, 1, 2, 4'b0111);
+
+      // SET_PAGE before and after a run closes
+      host.push_set_page(32'hA000_0000);
+      host.push_run(RUN_ENTRIES - 1);
+      host.push_set_page(32'hB000_0000);
+      host.push_run(1);
+      host.push_set_page(32'hC000_0000);
+      host.push_run(RUN_ENTRIES);
+      host.push_run(RUN_ENTRIES);
+      host.push_set_page(32'hFFFF_FFFF);
+      host.push_run(10);
+      host.push_seal();
+      host.push_run(5);
+      host.push_seal();
+      host.push_set_page(32'h1234_5678);
+      host.push_seal();
+      host.push_seal();
+      host.push_run(3);
+      host.push_seal();
+      host.push_run(1);
+      host.push_seal();
+
+      // Reserved codes and NOP, some carrying insert-like fields
+      for (int i = 0; i < 60; i++) begin
+        if (i % 10 == 0)
+          host.push_plain(OP_NOP);
+        else
+          host.push(pack_request(4'(7 + i % 9), {128'd0, host.new_entry(host.random_key())}, {128'd0, {128{1'b1}}}, host.noise()));
+        if (i % 3 == 0)
+          host.push_lookup_choose(70);
+      end
+      wait_requests();
+
+      // SET_LEVELS in mid-traffic, each change seen by the next lookup
+      for (int i = 0; i < 80; i++) begin
+        host.push_set_levels(4'($urandom_range(15)));
+        host.push_lookup(host.fence_neighbour_key());
+        if (i % 4 == 0)
+          host.push_insert(host.random_key());
+      end
+      host.push_set_levels(4'b0111);
+      wait_requests();
+
+      // Reload a disabled level with a new plan
+      host.push_set_levels(4'b0101);
+      host.plan_level(1, 3);
+      host.push_level(1);
+      for (int i = 0; i < 8; i++)
+        host.push_lookup(host.fence_neighbour_key());
+      host.push_set_levels(4'b0111);
+      for (int i = 0; i < 24; i++)
+        host.push_lookup(host.fence_neighbour_key());
+
+      // Ordered updates of enabled levels, fences 0 and 255 included
+      key = host.fence_plan[0][255];
+      host.push_fence(0, 255, key + 64'h100);
+      host.push_lookup(key + 64'h80);
+      host.push_lookup(key + 64'h100);
+      key = host.fence_plan[0][0];
+      host.push_fence(0, 0, key - 64'h100);
+      host.push_lookup(key - 64'h80);
+      host.push_lookup(key - 64'h100);
+      host.push_lookup(key - 64'h101);
+      key = host.fence_plan[2][128];
+      host.push_fence(2, 128, key - 64'd1);
+      host.push_lookup(key - 64'd1);
+      host.push_lookup(key);
+
+      // Level 3 does not exist; its fences are ignored
+      for (int i = 0; i < RUN_ENTRIES; i += 17)
+        host.push_fence(3, i, 64'd0);
+      for (int i = 0; i < 24; i++)
+        host.push_lookup(host.fence_neighbour_key());
+      wait_requests();
+      wait_results();
+      host.push_run(20);
+      host.push_seal();
+      finish_run();
+    endtask
+
+    // Reset edges: random start, minimum length, mid-traffic, first access after release
+    task test_reset_edges();
+      // Random start: traffic before any reset, not judged
+      flush_mode    = FLUSH_RANDOM;
+      flush_percent = 50;
+      for (int i = 0; i < 300; i++) begin
+        if ($urandom_range(1) == 0)
+          host.push(host.noise());
+        @(posedge clk);
+      end
+      host.request_queue.delete();
+      offered = null;
+      apply_reset(RESET_EDGES);
+      host.push_run(RUN_ENTRIES);
+      flush_mode = FLUSH_ON;
+      drain();
+
+      // Mid-traffic at the minimum length; the held request goes at f + 4
+      host.load_all_levels(0, 1, 2, 4'b0111);
+      wait_requests();
+      flush_mode    = FLUSH_RANDOM;
+      flush_percent = 70;
+      host.push_workload(edge_number + 4, 180, 85, 0);
+      cycles(1500);
+      apply_reset(RESET_EDGES);
+      host.request_queue.delete();
+      host.push_lookup(host.random_key());
+      host.push_run(RUN_ENTRIES);
+      host.push_seal();
+      flush_mode = FLUSH_ON;
+      drain();
+
+      // Result in flight and record open; longer resets
+      for (int length = 5; length <= 9; length += 4) begin
+        host.push_run(RUN_ENTRIES);
+        flush_mode          = FLUSH_UNTIL;
+        flush_until_records = model.records_sent;
+        wait_record_open(model.records_sent);
+        host.push_lookup_choose(100);
+        wait_requests();
+        cycles(9);
+        apply_reset(length);
+        host.push_set_page(32'(length));
+        host.push_run(RUN_ENTRIES);
+        flush_mode = FLUSH_ON;
+        drain();
+      end
+
+      // A reset while the port holds a request, with another reset soon after
+      host.push_run(40);
+      cycles(4);
+      apply_reset(RESET_EDGES);
+      cycles(20);
+      apply_reset(RESET_EDGES + 12);
+      host.request_queue.delete();
+      host.load_all_levels(2, 0, 1, 4'b0111);
+      host.push_run(RUN_ENTRIES);
+      for (int i = 0; i < 16; i++)
+        host.push_lookup_choose(80);
+      host.push_seal();
+      drain();
+      finish_run();
+    endtask
+
+    // Random traffic with random flush backpressure
+    task test_random();
+      logic [63:0] pool [16];
+      int          choice;
+      int          level;
+      int          index;
+      logic [63:0] low;
+      logic [63:0] high;
+      longint      reset_at;
+
+      wait_release();
+      for (int i = 0; i < 16; i++)
+        pool[i] = host.random_key();
+      host.load_all_levels($urandom_range(3), $urandom_range(2), $urandom_range(2), 4'b0111);
+      reset_at   = edge_number + 4000 + $urandom_range(6000);
+      flush_mode = FLUSH_WANDER;
+      while (edge_number < 16000) begin
+        if (reset_at > 0 && edge_number >= reset_at) begin
+          apply_reset(RESET_EDGES + $urandom_range(3));
+          host.request_queue.delete();
+          reset_at = 0;
+          host.load_all_levels($urandom_range(3), $urandom_range(2), $urandom_range(2), 4'($urandom_range(7)));
+        end
+        choice = $urandom_range(99);
+        if (choice < 50)
+          host.push_insert(host.random_key());
+        else if (choice < 58)
+          host.push_insert(pool[$urandom_range(15)]);
+        else if (choice < 76)
+          host.push_lookup_choose(70);
+        else if (choice < 80)
+          host.push_lookup(pool[$urandom_range(15)]);
+        else if (choice < 83)
+          host.push_set_levels(4'($urandom_range(15)));
+        else if (choice < 86)
+          host.push_set_page($urandom);
+        else if (choice < 88)
+          host.push_seal();
+        else if (choice < 92)
+          host.push_plain(4'($urandom_range(1) ? 0 : 7 + $urandom_range(8)));
+        else if (choice < 94) begin
+          // ordered update of one fence of an enabled level
+          level = $urandom_range(LEVELS - 1);
+          index = 1 + $urandom_range(RUN_ENTRIES - 3);
+          low   = host.fence_plan[level][index - 1];
+          high  = host.fence_plan[level][index + 1];
+          if (high - low > 64'd2)
+            host.push_fence(level, index, low + 64'd1 + (high - low - 64'd2) / 2);
+        end else if (choice < 95) begin
+          // full reload of a disabled level
+          level = $urandom_range(LEVELS - 1);
+          host.push_set_levels(host.mask_plan & ~(4'd1 << level));
+          host.plan_level(level, $urandom_range(3));
+          host.push_level(level);
+          host.push_set_levels(host.mask_plan | (4'd1 << level));
+        end
+        cycles($urandom_range(6));
+        while (host.request_queue.size() > 48)
+          @(posedge clk);
+      end
+      host.push_seal();
+      drain(40000);
+      finish_run();
+    endtask
+  endclass
+
+  // ========================================================================
+  // Main
+  // ========================================================================
+  initial begin
+    model                  = new();
+    host                   = new(model);
+    log                    = new();
+    offered                = null;
+    edge_number            = 0;
+    test_done              = 0;
+    reset_edges_left       = RESET_EDGES;
+    last_rst_n             = 1'b1;
+    reset_low_edge         = 0;
+    reset_high_edge        = FAR;
+    judging                = 0;
+    resets_applied         = 0;
+    last_lookup_edge       = 0;
+    exact_spacing          = 0;
+    flush_pending          = 0;
+    orphan_reported        = 0;
+    flush_mode             = FLUSH_ON;
+    flush_percent          = 50;
+    flush_until_records    = 0;
+    wander_mode            = 0;
+    wander_next            = 0;
+    dropped_requests       = 0;
+    results_checked        = 0;
+    beats_checked          = 0;
+    hits_seen              = 0;
+    workload_first_arrival = 0;
+    workload_last_accept   = 0;
+    workload_inserts       = 0;
+    workload_lookups       = 0;
+    latency_min            = 1 << 30;
+    latency_max            = 0;
+    watchdog_edges         = 60000;
+    scan_en                = 1'b0;
+    scan_in                = 8'd0;
+    req_valid              = 1'b0;
+    req_data               = '0;
+    flush_ready            = 1'b0;
+    rst_n                  = 1'b0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+
+    // The random-start test begins without reset
+    if (test_name == "reset_edges")
+      reset_edges_left = 0;
+    if (test_name == "random")
+      watchdog_edges = 80000;
+
+    forever begin
+      step();
+      @(negedge clk);
+    end
+  end
+
+  // Test sequence, started after the setup above
+  test_sequences sequences;
+
+  initial begin
+    sequences = new();
+    @(posedge clk);
+    case (test_name)
+      "workload":       sequences.test_workload();
+      "probe_ends":     sequences.test_probe_ends();
+      "fence_search":   sequences.test_fence_search();
+      "flush_stall":    sequences.test_flush_stall();
+      "lookup_spacing": sequences.test_lookup_spacing();
+      "reset_points":   sequences.test_reset_points();
+      "lookup_burst":   sequences.test_lookup_burst();
+      "sort_corners":   sequences.test_sort_corners();
+      "config":         sequences.test_config();
+      "reset_edges":    sequences.test_reset_edges();
+      "random":         sequences.test_random();
+      default: begin
+        mismatch($sformatf("unknown test %s", test_name));
+        $finish;
+      end
+    endcase
+  end
+
+endmodule

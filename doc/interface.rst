@@ -125,9 +125,9 @@ disabled, because the summary memories hold undefined keys until they are
 loaded.
 
 ``LOAD_FENCE`` writes one fence key into a level's summary. The host must
-load all 256 keys of a level, in ascending order of key by index, before it
-enables the level, and should disable the level while it reloads it. A
-level whose keys are not ascending gives an undefined segment index but a
+load all 256 keys of a level before it enables the level, with the keys
+ascending by index (the load order itself is free), and should disable
+the level while it reloads it. A level whose keys are not ascending gives an undefined segment index but a
 valid result beat.
 
 ``SET_PAGE`` replaces the page address register. The register's value is
@@ -138,7 +138,9 @@ the next run to open when none is. Each run keeps its bound address until
 its page record has been sent. The register is zero after reset.
 
 ``SEAL`` closes the run that is filling, with the entries taken so far,
-and pads it with fillers. A ``SEAL`` with no entries in the filling run
+and pads it with fillers. Fillers count as younger than every real entry
+of the run, so a real entry whose key is all ones sorts ahead of them and
+is the one a lookup finds. A ``SEAL`` with no entries in the filling run
 does nothing, and in particular binds no address.
 
 Every request takes effect in the order in which it was taken. A lookup
@@ -194,7 +196,8 @@ The flush port follows the usual valid/ready rules. Once ``flush_valid``
 is high, it stays high, and ``flush_data``, ``flush_last`` and
 ``flush_address`` stay unchanged, until the beat is taken.
 ``flush_ready`` may be held low for any time. Page records are then held
-back, inserts stall once every bank is in use, and lookups go on.
+back, and once every bank is in use ``req_ready`` falls (section 7), so
+every request waits, lookups too, until a record has been taken.
 
 7. Request acceptance
 =====================
@@ -205,9 +208,10 @@ block and on ``req_valid`` and the opcode at the pins in the same cycle.
 - After a lookup is taken at edge A, ``req_ready`` is low at edges A + 1
   to A + 7. A second lookup is therefore taken at A + 8 at the earliest,
   which keeps the probes of two lookups apart.
-- ``req_ready`` is also low while the block cannot take an insert: no bank
-  is free for a new run, the run former is full, or a sealed run is being
-  padded. Because the port takes requests in order, every request waits in
+- ``req_ready`` is also low while the block cannot take an insert: the
+  filling run is full and no bank may open a new one, or a sealed run is
+  being padded. A free bank opens a new run only while at most one closed
+  run waits for its merge, so that every closed run keeps a merge target. Because the port takes requests in order, every request waits in
   that time, lookups too.
 - Nothing else lowers ``req_ready``.
 
@@ -252,7 +256,7 @@ follows, where run k's record is the k-th page record since reset.
   k's last beat is taken, searches run k.
 - A lookup taken between run k's last beat and the first sampled
   ``flush_valid`` of run k + 1's record searches run k or run k + 1. The
-  order is free.
+  order is free, and each such lookup may take either run on its own.
 - A lookup taken before the first sampled ``flush_valid`` of run 0's record
   misses or searches run 0. The order is free.
 
@@ -266,9 +270,10 @@ inserts. Every result stays exact and the latency stays L.
 ========
 
 ``rst_n`` is sampled at every rising edge and passes through a registered
-tree three registers deep before it reaches the logic. Every register of
-the block is reset at each edge at which the last stage of the tree is
-asserted. Every clock gate is open while that stage is asserted.
+tree three registers deep before it reaches the logic. Every control
+register of the block (valid bits, counters, bank roles, pointers) and every
+output register is reset at each edge at which the last stage of the tree
+is asserted. Data registers behind a valid bit are not reset. Every clock gate is open while that stage is asserted.
 
 The minimum reset is ``rst_n`` sampled low at 4 consecutive edges. That
 fills the tree and gives every register at least one reset edge, from any

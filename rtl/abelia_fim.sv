@@ -189,6 +189,7 @@ module abelia_fim
   logic [BANKS-1:0]         key_enable;
   logic [BANKS-1:0]         key_write;
   logic [7:0]               key_address [BANKS];
+  logic [7:0]               key_write_address [BANKS];
   logic [KEY_WIDTH-1:0]     key_write_data [BANKS];
   logic [KEY_WIDTH-1:0]     key_word [BANKS];
   logic [BANKS-1:0]         payload_enable;
@@ -242,6 +243,7 @@ module abelia_fim
     .key_enable             (key_enable),
     .key_write              (key_write),
     .key_address            (key_address),
+    .key_write_address      (key_write_address),
     .key_write_data         (key_write_data),
     .payload_enable         (payload_enable),
     .payload_write          (payload_write),
@@ -260,20 +262,20 @@ module abelia_fim
     );
 
     fim_bank_probe u_bank_probe (
-      .clk              (clk),
-      .reset            (reset[RESET_PROBE]),
-      .scan_en          (scan_en),
-      .start            (bank_start[b]),
-      .lookup_key       (lookup_key),
-      .read_word        (key_word[b]),
-      .macro_write      (key_enable[b] & key_write[b]),
-      .macro_address    (key_address[b]),
-      .macro_write_data (key_write_data[b]),
-      .probe_enable     (probe_enable[b]),
-      .probe_address    (probe_address[b]),
-      .entry_count      (entry_count[b]),
-      .final_index      (lookup_index[b]),
-      .hit              (bank_hit[b])
+      .clk                 (clk),
+      .reset               (reset[RESET_PROBE]),
+      .scan_en             (scan_en),
+      .start               (bank_start[b]),
+      .lookup_key          (lookup_key),
+      .read_word           (key_word[b]),
+      .macro_write         (key_write[b]),
+      .macro_write_address (key_write_address[b]),
+      .macro_write_data    (key_write_data[b]),
+      .probe_enable        (probe_enable[b]),
+      .probe_address       (probe_address[b]),
+      .entry_count         (entry_count[b]),
+      .final_index         (lookup_index[b]),
+      .hit                 (bank_hit[b])
     );
 
     fim_sram_256x64 u_payload_ram (

@@ -60,6 +60,7 @@ module fim_bank_control
   output logic [BANKS-1:0]         key_enable,
   output logic [BANKS-1:0]         key_write,
   output logic [7:0]               key_address [BANKS],
+  output logic [7:0]               key_write_address [BANKS],
   output logic [KEY_WIDTH-1:0]     key_write_data [BANKS],
 
   // Payload macros
@@ -332,7 +333,8 @@ module fim_bank_control
                      | ({8{merge_write_select[b]}} & merge_write_address)
                      | ({8{probe_enable[b]}}       & probe_address[b])
                      | ({8{flush_key_select[b]}}   & flush_key_address);
-      key_write_data[b] = fill_select[b] ? fill_write_key : merge_write_key;
+      key_write_address[b] = fill_select[b] ? fill_write_address : merge_write_address;
+      key_write_data[b]    = fill_select[b] ? fill_write_key : merge_write_key;
     end
   end
 

@@ -15,7 +15,7 @@ module fim_bank_probe
   // Fingerprint macro
   input  logic [KEY_WIDTH-1:0]   read_word,
   input  logic                   macro_write,
-  input  logic [7:0]             macro_address,
+  input  logic [7:0]             macro_write_address,
   input  logic [KEY_WIDTH-1:0]   macro_write_data,
   output logic                   probe_enable,
   output logic [7:0]             probe_address,
@@ -111,7 +111,7 @@ module fim_bank_probe
   logic                 last_equal;
 
   always_ff @(posedge clk) begin
-    if (macro_write & (macro_address == 8'd255)) begin
+    if (macro_write & (macro_write_address == 8'd255)) begin
       last_key <= macro_write_data;
     end
   end

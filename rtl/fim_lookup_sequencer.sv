@@ -101,8 +101,8 @@ module fim_lookup_sequencer
   logic [LEVELS-1:0]    segment_valid_next;
   logic [7:0]           segment_next [LEVELS];
 
-  // Segment is the upper bound minus one; index 255 with fence 255 not
-  // above the key is the one case where the bound passes the probes.
+  // The segment is the upper bound minus one. Only with index 255 and
+  // fence 255 not above the key does the bound pass the probed range.
   always_comb begin
     for (int l = 0; l < LEVELS; l++) begin
       segment_valid_next[l] = late_enable[l] & (level_index[l] != 8'd0);

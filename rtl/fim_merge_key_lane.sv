@@ -58,8 +58,8 @@ module fim_merge_key_lane
   end
 
   // Leaf reads
-  // Leaf i reads list i of each group of four lists in turn; the list
-  // length is 4, 16 and 64 in passes one to three.
+  // Leaf i reads list i of each group of four lists in turn. The lists
+  // hold 4, 16 and 64 entries in passes one to three.
   logic [6:0] leaf_reads   [4];
   logic [2:0] leaf_count   [4];
   logic [2:0] occupancy    [4];
@@ -163,10 +163,7 @@ module fim_merge_key_lane
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_leaf
-    logic       leaf_clk;
-    logic [2:0] write_slot;
-
-    assign write_slot = leaf_pop[i] ? leaf_count[i] - 3'd1 : leaf_count[i];
+    logic leaf_clk;
 
     fim_clock_gate u_leaf_gate (
       .clk       (clk),
@@ -178,16 +175,35 @@ module fim_merge_key_lane
 
     logic [KEY_WIDTH-1:0] slot_key  [4];
     logic [3:0]           slot_last;
+    logic [KEY_WIDTH-1:0] held_key  [4];
+    logic [3:0]           held_last;
+    logic [KEY_WIDTH-1:0] moved_key [4];
+    logic [3:0]           moved_last;
+
+    // Both next values come from registers, and the late pop picks one.
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        if (leaf_push[i] & (leaf_count[i] == 3'(k))) begin
+          held_key[k]  = read_word;
+          held_last[k] = inflight_last;
+        end else begin
+          held_key[k]  = slot_key[k];
+          held_last[k] = slot_last[k];
+        end
+        if (leaf_push[i] & (leaf_count[i] == 3'(k + 1))) begin
+          moved_key[k]  = read_word;
+          moved_last[k] = inflight_last;
+        end else begin
+          moved_key[k]  = slot_key[(k + 1) % 4];
+          moved_last[k] = slot_last[(k + 1) % 4];
+        end
+      end
+    end
 
     always_ff @(posedge leaf_clk) begin
       for (int k = 0; k < 4; k++) begin
-        if (leaf_push[i] & (write_slot == 3'(k))) begin
-          slot_key[k]  <= read_word;
-          slot_last[k] <= inflight_last;
-        end else if (leaf_pop[i] & (k < 3)) begin
-          slot_key[k]  <= slot_key[(k + 1) % 4];
-          slot_last[k] <= slot_last[(k + 1) % 4];
-        end
+        slot_key[k]  <= leaf_pop[i] ? moved_key[k] : held_key[k];
+        slot_last[k] <= leaf_pop[i] ? moved_last[k] : held_last[k];
       end
     end
 

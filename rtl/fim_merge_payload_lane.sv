@@ -34,10 +34,7 @@ module fim_merge_payload_lane
   logic [2:0]               leaf_count   [4];
 
   for (genvar i = 0; i < 4; i++) begin : g_leaf
-    logic       leaf_clk;
-    logic [2:0] write_slot;
-
-    assign write_slot = leaf_pop[i] ? leaf_count[i] - 3'd1 : leaf_count[i];
+    logic leaf_clk;
 
     fim_clock_gate u_leaf_gate (
       .clk       (clk),
@@ -47,15 +44,29 @@ module fim_merge_payload_lane
       .gated_clk (leaf_clk)
     );
 
-    logic [PAYLOAD_WIDTH-1:0] slot_payload [4];
+    logic [PAYLOAD_WIDTH-1:0] slot_payload  [4];
+    logic [PAYLOAD_WIDTH-1:0] held_payload  [4];
+    logic [PAYLOAD_WIDTH-1:0] moved_payload [4];
+
+    // Both next values come from registers, and the late pop picks one.
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        if (leaf_push[i] & (leaf_count[i] == 3'(k))) begin
+          held_payload[k] = read_word;
+        end else begin
+          held_payload[k] = slot_payload[k];
+        end
+        if (leaf_push[i] & (leaf_count[i] == 3'(k + 1))) begin
+          moved_payload[k] = read_word;
+        end else begin
+          moved_payload[k] = slot_payload[(k + 1) % 4];
+        end
+      end
+    end
 
     always_ff @(posedge leaf_clk) begin
       for (int k = 0; k < 4; k++) begin
-        if (leaf_push[i] & (write_slot == 3'(k))) begin
-          slot_payload[k] <= read_word;
-        end else if (leaf_pop[i] & (k < 3)) begin
-          slot_payload[k] <= slot_payload[(k + 1) % 4];
-        end
+        slot_payload[k] <= leaf_pop[i] ? moved_payload[k] : held_payload[k];
       end
     end
 

@@ -20,16 +20,20 @@ module fim_reset_tree #(
   end
 
   // Stage three, one copy per unit
-  (* keep *)
-  logic [COPIES-1:0] reset_copy;
+  // Synthesis would merge the equal copies, so each one is kept.
+  for (genvar i = 0; i < COPIES; i++) begin : g_copy
+    logic reset_copy;
 
-  always_ff @(posedge clk) begin
-    reset_copy <= {COPIES{reset_middle}};
+    (* keep *)
+    always_ff @(posedge clk) begin
+      reset_copy <= reset_middle;
+    end
+
+    assign reset[i] = reset_copy;
   end
 
   // The request port also watches stage two, so that req_ready falls one
   // edge before the logic behind it enters reset.
   assign reset_early = reset_middle;
-  assign reset       = reset_copy;
 
 endmodule

@@ -34,8 +34,9 @@ module fim_run_former
   assign run_entries = {1'b0, group_count, slot_count};
 
   // Group slots
-  // Slot i keeps its entry and whether its key is below that of every
-  // older slot j < i, compared on arrival, so no sort network is needed.
+  // Slot i keeps its entry and, for each older slot j < i, whether its key
+  // is below that slot's key. The compares are made on arrival, so no sort
+  // network is needed.
   logic [KEY_WIDTH-1:0]     slot_key     [4];
   logic [PAYLOAD_WIDTH-1:0] slot_payload [4];
   logic [2:0]               slot_below   [4];
@@ -79,6 +80,8 @@ module fim_run_former
   end
 
   // Write-out of a group, one entry a cycle
+  // Slot i of a full group is written at the edge at which the next group
+  // can first load it, so the one buffer serves both groups.
   logic                  out_active;
   logic [1:0]            out_slot;
   logic [5:0]            out_group;
@@ -201,7 +204,7 @@ module fim_run_former
   end
 
   // Rank of the slot being written
-  // Real entries rank by the arrival compares; fillers follow in slot order.
+  // Real entries rank by their arrival compares, and fillers follow them.
   logic [3:0] real_mask;
   logic [1:0] out_rank;
 

@@ -75,6 +75,7 @@ module abelia_fim_tb;
   localparam int FLUSH_RANDOM = 2;
   localparam int FLUSH_UNTIL  = 3;
   localparam int FLUSH_WANDER = 4;
+  localparam int FLUSH_HOLD   = 5;
 
   fim_model       model;
   queued_request  offered;
@@ -96,24 +97,34 @@ module abelia_fim_tb;
   int     resets_applied;
 
   // Port tracking
-  longint last_lookup_edge;
-  bit     exact_spacing;
-  bit     flush_pending;
+  longint       last_lookup_edge;
+  longint       last_insert_edge;
+  bit           exact_spacing;
+  bit           flush_pending;
   logic [255:0] pending_data;
   logic         pending_last;
   logic [31:0]  pending_address;
-  bit     orphan_reported;
-  int     flush_mode;
-  int     flush_percent;
-  int     flush_until_records;
-  int     wander_mode;
-  longint wander_next;
+  bit           orphan_reported;
+  int           flush_mode;
+  int           flush_percent;
+  int           flush_until_records;
+  int           wander_mode;
+  longint       wander_next;
+  longint       release_edge;
+  longint       close_edge;
+  longint       close_edges [$];
+  longint       record_open_edge;
+  longint       record_done_edge;
 
   // Counts and figures
   int     dropped_requests;
   int     results_checked;
   int     beats_checked;
   int     hits_seen;
+  int     release_checks;
+  int     spacing_checks;
+  int     idle_checks;
+  int     either_lookups;
   longint workload_first_arrival;
   longint workload_last_accept;
   int     workload_inserts;
@@ -130,6 +141,11 @@ module abelia_fim_tb;
     int     count;
     string  lines [$];
     longint now;
+
+    function new();
+      count = 0;
+      now   = 0;
+    endfunction
 
     function void add(string text);
       count++;
@@ -155,6 +171,8 @@ module abelia_fim_tb;
       $display("run did not reach its end (edge %0d)", edge_number);
     $display("summary: test %s, %0d edges, %0d results, %0d hits, %0d beats, %0d resets, %0d mismatches",
              test_name, edge_number, results_checked, hits_seen, beats_checked, resets_applied, log.count);
+    $display("checks: %0d first requests after reset, %0d lookup spacings, %0d idle ready, %0d lookups in a swap window",
+             release_checks, spacing_checks, idle_checks, either_lookups);
     if (log.count == 0 && test_done)
       $display("BENCH PASS");
     else
@@ -274,16 +292,34 @@ module abelia_fim_tb;
       return key;
     endfunction
 
+    // Index of a run entry, one pick in four at either end of the run
+    function int pick_index(fim_run run);
+      int count;
+      count = run.real_count;
+      case ($urandom_range(7))
+        0:       return 0;
+        1:       return (count > 1) ? 1 : 0;
+        2:       return count - 1;
+        3:       return (count > 1) ? count - 2 : 0;
+        default: return $urandom_range(count - 1);
+      endcase
+    endfunction
+
     function void choose_lookup_key(queued_request item);
       fim_run      run;
       logic [63:0] key;
       run = model.searched_run();
-      if (run != null && run.real_count > 0 && $urandom_range(99) < item.hit_percent)
-        key = key_of(run.entries[$urandom_range(run.real_count - 1)]);
-      else if ($urandom_range(3) == 0)
+      if (run != null && run.real_count > 0 && $urandom_range(99) < item.hit_percent) begin
+        key = key_of(run.entries[pick_index(run)]);
+      end else if (run != null && run.real_count > 0 && $urandom_range(2) == 0) begin
+        // near miss beside an entry, or past the last one
+        key = key_of(run.entries[pick_index(run)]);
+        key = $urandom_range(1) ? key + 64'd1 : key - 64'd1;
+      end else if ($urandom_range(2) == 0) begin
         key = fence_neighbour_key();
-      else
+      end else begin
         key = random_key();
+      end
       item.data[127:64] = key;
     endfunction
 
@@ -387,6 +423,8 @@ module abelia_fim_tb;
     string          text;
     expected_result expected;
     expected_result head;
+    int             closed_before;
+    int             sent_before;
 
     n       = edge_number + 1;
     log.now = n;
@@ -420,10 +458,14 @@ module abelia_fim_tb;
       FLUSH_OFF:    flush_ready = 1'b0;
       FLUSH_RANDOM: flush_ready = ($urandom_range(99) < flush_percent);
       FLUSH_UNTIL:  flush_ready = (model.records_sent < flush_until_records);
+      // every beat but the last, which waits for release_edge
+      FLUSH_HOLD:   flush_ready = !(model.record_open && model.beat == RECORD_BEATS - 1) || n >= release_edge;
       default: begin
-        // held high, held low, or random at a random duty, changed every 100 to 1,600 cycles
+        // held high, held low or random at a random duty, changed every 100 to 1,600 cycles
         if (n >= wander_next) begin
           wander_mode   = $urandom_range(4);
+          if (wander_mode == 2)
+            wander_mode = 0;
           flush_percent = 5 + $urandom_range(90);
           wander_next   = n + 100 + $urandom_range(1500);
         end
@@ -461,13 +503,27 @@ module abelia_fim_tb;
                            reset_low_edge, reset_high_edge));
       if (!hold_low && last_lookup_edge > 0 && n - last_lookup_edge >= 1 && n - last_lookup_edge <= 7 && req_ready !== 1'b0)
         mismatch($sformatf("req_ready high %0d edges after the lookup taken at edge %0d", n - last_lookup_edge, last_lookup_edge));
-      if (judging && n == reset_high_edge + 4 && offered != null && offered_since <= reset_high_edge + 1 && !taken)
-        mismatch($sformatf("request held from edge %0d not taken at edge %0d, four edges after reset ended",
-                           offered_since, n));
+      if (judging && n == reset_high_edge + 4 && offered != null && offered_since <= reset_high_edge + 1) begin
+        release_checks++;
+        if (!taken)
+          mismatch($sformatf("request held from edge %0d not taken at edge %0d, four edges after reset ended",
+                             offered_since, n));
+      end
       if (judging && exact_spacing && !hold_low && last_lookup_edge > 0 && n == last_lookup_edge + LOOKUP_SPACING &&
-          offered != null && offered_since <= last_lookup_edge + 1 && opcode != OP_INSERT && opcode != OP_SEAL && !taken)
-        mismatch($sformatf("request offered since edge %0d not taken at edge %0d, 8 after the lookup",
-                           offered_since, n));
+          offered != null && offered_since <= last_lookup_edge + 1 && opcode != OP_INSERT && opcode != OP_SEAL) begin
+        spacing_checks++;
+        if (!taken)
+          mismatch($sformatf("request offered since edge %0d not taken at edge %0d, 8 after the lookup",
+                             offered_since, n));
+      end
+      // With no closed run in the block, no lookup closing the port and the run former long idle,
+      // nothing is left that may lower req_ready.
+      if (judging && !hold_low && n > reset_high_edge + 3 && model.pending_records() == 0 &&
+          n - last_lookup_edge > 7 && n - last_insert_edge > 16) begin
+        idle_checks++;
+        if (req_ready !== 1'b1)
+          mismatch("req_ready low with no run closed, no lookup and no insert in progress");
+      end
     end
 
     // Results
@@ -536,6 +592,8 @@ module abelia_fim_tb;
           mismatch("flush beat changed before it was taken");
       end
       if (flush_seen) begin
+        if (!model.record_open)
+          record_open_edge = n;
         text = model.valid_seen();
         if (text != "" && !orphan_reported) begin
           mismatch(text);
@@ -548,9 +606,12 @@ module abelia_fim_tb;
     if (taken) begin
       if (opcode == OP_LOOKUP)
         last_lookup_edge = n;
+      if (opcode == OP_INSERT)
+        last_insert_edge = n;
       if (!judging || in_drop || hold_low) begin
         dropped_requests++;
       end else begin
+        closed_before = model.runs_closed;
         if (model.take(offered.data)) begin
           expected          = new();
           expected.taken    = n;
@@ -558,7 +619,13 @@ module abelia_fim_tb;
           expected.missed   = 0;
           foreach (model.alternatives[i])
             expected.alternatives.push_back(model.alternatives[i]);
+          if (model.alternatives.size() > 1)
+            either_lookups++;
           result_queue.push_back(expected);
+        end
+        if (model.runs_closed != closed_before) begin
+          close_edge = n;
+          close_edges.push_back(n);
         end
         if (model.misuse != "") begin
           mismatch({"bench misuse: ", model.misuse});
@@ -577,7 +644,12 @@ module abelia_fim_tb;
 
     // Flush port, second part: beat taken
     if (judging && flush_taken && model.record_open) begin
+      sent_before = model.records_sent;
       text = model.beat_taken(flush_data, flush_last, flush_address);
+      if (model.records_sent != sent_before) begin
+        record_done_edge = n;
+        release_edge     = FAR;
+      end
       if (text != "")
         mismatch(text);
       beats_checked++;
@@ -591,6 +663,7 @@ module abelia_fim_tb;
     if (reset_low_edge > 0 && n == reset_low_edge + 3) begin
       model.reset();
       result_queue.delete();
+      close_edges.delete();
       flush_pending   = 0;
       orphan_reported = 0;
       judging         = 1;
@@ -690,6 +763,11 @@ module abelia_fim_tb;
       $finish;
     endtask
 
+    // Time of rising edge n; edge 1 comes half a period after time zero
+    function real edge_time(longint n);
+      return (real'(n) - 0.5) * period_ns;
+    endfunction
+
     // Tests
     // Sustained workload: one insert every 4 cycles with one lookup every 12, nine runs
     task test_workload();
@@ -709,6 +787,8 @@ module abelia_fim_tb;
       $display("FIGURE workload_lookups %0d", workload_lookups);
       $display("FIGURE lookup_latency_min %0d", latency_min);
       $display("FIGURE lookup_latency_max %0d", latency_max);
+    $display("FIGURE workload_from_ns %0.1f", edge_time(workload_first_arrival));
+    $display("FIGURE workload_to_ns %0.1f", edge_time(workload_last_accept));
       if (workload_inserts != 2304 || workload_lookups != 768)
         mismatch($sformatf("workload took %0d inserts and %0d lookups", workload_inserts, workload_lookups));
       finish_run();
@@ -876,9 +956,13 @@ module abelia_fim_tb;
       finish_run();
     endtask
 
-    // Flush held back for thousands of cycles across three runs with their own pages
+    // Flush held back for thousands of cycles across three runs with their own pages, then freeze
+    // swaps timed against the end of a merge
     task test_flush_stall();
       longint first_valid;
+      longint close_to_valid;
+      longint done_to_valid;
+      longint start;
       wait_release();
       flush_mode = FLUSH_OFF;
 
@@ -892,7 +976,8 @@ module abelia_fim_tb;
       host.push_run(1);
       wait_requests();
       wait_record_open(0);
-      first_valid = edge_number;
+      first_valid    = edge_number;
+      close_to_valid = record_open_edge - close_edges[0];
 
       // The frozen run answers while its record waits
       for (int i = 0; i < 40; i++)
@@ -909,9 +994,34 @@ module abelia_fim_tb;
       if (model.records_sent != 0)
         mismatch("a record was sent while flush_ready was low");
       flush_mode = FLUSH_ON;
+      wait_record_open(1);
+      done_to_valid = record_open_edge - record_done_edge;
       drain();
       if (model.records_sent != 4)
         mismatch($sformatf("%0d records sent, 4 expected", model.records_sent));
+
+      // Each record waits at its last beat with the next run sealed behind it, while a third run
+      // closes. The beat is released so that the swap falls on the edges around the end of that
+      // run's merge, as timed from the first run after reset.
+      flush_mode   = FLUSH_HOLD;
+      release_edge = FAR;
+      host.push_run(RUN_ENTRIES);
+      wait_record_open(4);
+      host.push_run(RUN_ENTRIES);
+      wait_requests();
+      for (int offset = -4; offset <= 4; offset++) begin
+        start = close_edge;
+        host.push_run(RUN_ENTRIES - 1);
+        wait_requests();
+        while (edge_number < start + close_to_valid + 40)
+          @(posedge clk);
+        host.push_run(1);
+        wait_requests();
+        release_edge = close_edge + close_to_valid - done_to_valid + offset;
+        wait_record_open(model.records_sent + 1);
+        host.push_lookup_choose(90);
+      end
+      drain();
       finish_run();
     endtask
 
@@ -1312,9 +1422,9 @@ module abelia_fim_tb;
       for (int i = 0; i < 16; i++)
         pool[i] = host.random_key();
       host.load_all_levels($urandom_range(3), $urandom_range(2), $urandom_range(2), 4'b0111);
-      reset_at   = edge_number + 4000 + $urandom_range(6000);
+      reset_at   = edge_number + 8000 + $urandom_range(20000);
       flush_mode = FLUSH_WANDER;
-      while (edge_number < 16000) begin
+      while (edge_number < 40000) begin
         if (reset_at > 0 && edge_number >= reset_at) begin
           apply_reset(RESET_EDGES + $urandom_range(3));
           host.request_queue.delete();
@@ -1381,6 +1491,7 @@ module abelia_fim_tb;
     judging                = 0;
     resets_applied         = 0;
     last_lookup_edge       = 0;
+    last_insert_edge       = 0;
     exact_spacing          = 0;
     flush_pending          = 0;
     orphan_reported        = 0;
@@ -1389,10 +1500,18 @@ module abelia_fim_tb;
     flush_until_records    = 0;
     wander_mode            = 0;
     wander_next            = 0;
+    release_edge           = FAR;
+    close_edge             = 0;
+    record_open_edge       = 0;
+    record_done_edge       = 0;
     dropped_requests       = 0;
     results_checked        = 0;
     beats_checked          = 0;
     hits_seen              = 0;
+    release_checks         = 0;
+    spacing_checks         = 0;
+    idle_checks            = 0;
+    either_lookups         = 0;
     workload_first_arrival = 0;
     workload_last_accept   = 0;
     workload_inserts       = 0;
@@ -1417,7 +1536,7 @@ module abelia_fim_tb;
     if (test_name == "reset_edges")
       reset_edges_left = 0;
     if (test_name == "random")
-      watchdog_edges = 80000;
+      watchdog_edges = 120000;
 
     forever begin
       step();

@@ -27,7 +27,7 @@ Fingerprints are compared as unsigned 64-bit numbers.
 ========
 
 The block has the following ports. ``LEVELS`` is the number of summarized
-DRAM index levels, a parameter of 2 to 4 (3 in this implementation).
+DRAM index levels, a parameter of 2 to 4 (4 in this implementation).
 
 .. table:: Ports
 

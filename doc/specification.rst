@@ -48,7 +48,7 @@ The block has one parameter. The values used are given below.
    ============ ======= ===== ==============================================
    Name         Range   Used  Meaning
    ============ ======= ===== ==============================================
-   ``LEVELS``   2 to 4  3     summarized DRAM index levels, one macro each
+   ``LEVELS``   2 to 4  4     summarized DRAM index levels, one macro each
    ============ ======= ===== ==============================================
 
 The memories are listed below. All are ``fakeram_256x64`` (16.72 um by
@@ -62,7 +62,7 @@ macro).
    ===================== ======= ===============================================
    bank fingerprint      4       fill write, merge read and write, probe, flush read
    bank payload          4       fill write, merge read and write, lookup read, flush read
-   level summary         3       fence write, probe
+   level summary         4       fence write, probe
    ===================== ======= ===============================================
 
 A bank is a fingerprint macro and a payload macro at the same address.
@@ -89,7 +89,7 @@ The units are listed from west to east. Each is one module.
                           entry count, port select of every bank macro
    bank probe unit (x4)   key copy, 64-bit compare and probe address at one
                           fingerprint macro, copy of entry 255
-   summary probe (x3)     the same loop over fence keys, copy of fence 255
+   summary probe (x4)     the same loop over fence keys, copy of fence 255
    merge key lane         leaf buffers, three compare nodes, source read, target write
    merge payload lane     payload buffers steered by the key lane's selects
    lookup sequencer       issue, fixed-latency control pipe, result assembly
@@ -292,21 +292,23 @@ about two run periods.
 -----------
 
 The outline is a rectangle 1.25 times wider (east-west) than tall, at 53%
-utilization of the RTL-freeze netlist and the macros. The macro area is
-eleven macros of 16.72 um by 42.0 um, 7,725 um2. The core follows from the
-synthesized cell area C as
+utilization of the RTL-freeze netlist and the macros. With ``LEVELS`` = 4
+the macro area is twelve macros of 16.72 um by 42.0 um, 8,427 um2. The core
+follows from the synthesized cell area C as
 
-   core area = (C + 7,725 um2) / 0.53,
+   core area = (C + 8,427 um2) / 0.53,
    height = sqrt(core area / 1.25), width = 1.25 x height.
 
-The first estimate of 7,000 um2 of cells gives a core of 27,780 um2, about
-186 um by 149 um. The final figures stand in the README with the run that
-made them.
+The plan's estimate of 7,000 um2 of cells gave a core near 186 um by
+149 um. The first synthesis at ``LEVELS`` = 4 gave about 4,400 um2 of
+cells, hence a core near 174 um by 139 um, which still holds a column of
+three macros (126 um) with rows above and below. The final figures stand in
+the README with the run that made them.
 
 7.2 Columns and channels
 ------------------------
 
-The data flows west to east. Three macros fit one column, so the eleven
+The data flows west to east. Three macros fit one column, so the twelve
 macros form five columns, each macro with its pins facing the channel where
 its logic sits.
 
@@ -316,9 +318,9 @@ its logic sits.
    Region       Contents
    ============ =========================================================
    west logic   request port, decode, configuration, run former, reset
-   column S     summary macros stacked, pins east
+   column S     summaries 0 to 2 stacked, pins east
    channel S    summary probe units
-   column F0    bank 0 and 1 fingerprint macros, pins east
+   column F0    bank 0 and 1 fingerprint macros and summary 3, pins east
    channel F    bank probe units, merge key lane, fill and target staging
    column F1    bank 2 and 3 fingerprint macros, pins west
    column P0    bank 0 and 1 payload macros, pins east
@@ -400,7 +402,7 @@ rails on M1 and M2 reach a mesh on M8 and M9 through straps, and each
 macro's M4 supply pins are strapped over the macro. The block's supply pins
 are the M9 straps.
 
-The power estimate is eleven macros at 3 mW (one access a cycle) and 40 to
+The power estimate is twelve macros at 3 mW (one access a cycle) and 40 to
 60 mW of logic, about 0.1 W in under 0.03 mm2. The static drop limit is 3%
 of the supply on each rail, all of it the block's own. Sign-off feeds the
 grid at points on the M9 straps 50 um apart, which stand for the

@@ -6,7 +6,7 @@ package fim_model_pkg;
   // ========================================================================
   // Sizes and codes
   // ========================================================================
-  localparam int LEVELS         = 3;
+  localparam int LEVELS         = 4;
   localparam int RUN_ENTRIES    = 256;
   localparam int RECORD_BEATS   = 128;
   localparam int LATENCY        = 14;

@@ -4,7 +4,7 @@
 module abelia_fim
   import fim_pkg::*;
 #(
-  parameter int LEVELS = 3
+  parameter int LEVELS = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -378,6 +378,8 @@ module abelia_fim_tb;
       plan_level(0, style_0);
       plan_level(1, style_1);
       plan_level(2, style_2);
+      if (LEVELS > 3)
+        plan_level(3, (style_0 + 1) % 3);
       for (int n = 0; n < LEVELS; n++)
         push_level(n);
       push_set_levels(mask);
@@ -773,7 +775,7 @@ module abelia_fim_tb;
     task test_workload();
       longint start;
       wait_release();
-      host.load_all_levels(0, 1, 2, 4'b0111);
+      host.load_all_levels(0, 1, 2, 4'b1111);
       flush_mode = FLUSH_ON;
       wait_requests();
       cycles(16);
@@ -806,7 +808,7 @@ module abelia_fim_tb;
       int          pick;
 
       wait_release();
-      host.load_all_levels(1, 0, 3, 4'b0111);
+      host.load_all_levels(1, 0, 3, 4'b1111);
       flush_mode          = FLUSH_UNTIL;
       flush_until_records = 0;
 
@@ -915,7 +917,7 @@ module abelia_fim_tb;
 
       masks = '{4'b0111, 4'b0001, 4'b0010, 4'b0100, 4'b0011, 4'b0101, 4'b0110, 4'b0000, 4'b1111, 4'b1000};
       wait_release();
-      host.load_all_levels(0, 1, 2, 4'b0111);
+      host.load_all_levels(0, 1, 2, 4'b1111);
       flush_mode = FLUSH_ON;
       count      = 0;
       for (int n = 0; n < LEVELS; n++) begin
@@ -932,7 +934,7 @@ module abelia_fim_tb;
             host.push_lookup(host.fence_plan[n][index] + 64'd1);
           end
         end
-        host.push_set_levels(4'b0111);
+        host.push_set_levels(4'b1111);
         host.push_lookup(host.fence_plan[n][0] - 64'd1);
         host.push_lookup(64'd0);
         host.push_lookup(host.fence_plan[n][255] + 64'd1);
@@ -944,7 +946,7 @@ module abelia_fim_tb;
       host.push_set_levels(4'b0000);
       host.plan_level(1, 3);
       host.push_level(1);
-      host.push_set_levels(4'b0111);
+      host.push_set_levels(4'b1111);
       for (int i = 0; i < 16; i++) begin
         host.push_lookup(host.fence_plan[1][255 - i]);
         host.push_lookup(host.fence_plan[1][255 - i] + 64'd1);
@@ -1028,7 +1030,7 @@ module abelia_fim_tb;
     // Lookups offered every cycle are taken exactly 8 apart
     task test_lookup_spacing();
       wait_release();
-      host.load_all_levels(1, 2, 0, 4'b0111);
+      host.load_all_levels(1, 2, 0, 4'b1111);
       flush_mode          = FLUSH_UNTIL;
       flush_until_records = 0;
       host.push_run(RUN_ENTRIES);
@@ -1041,7 +1043,7 @@ module abelia_fim_tb;
         host.push_lookup_choose(80);
         case (i % 5)
           0: host.push_plain(OP_NOP);
-          1: host.push_set_levels(4'b0111);
+          1: host.push_set_levels(4'b1111);
           2: host.push_plain(4'(7 + i % 9));
           3: host.push_set_page(32'(i));
           default: host.push_plain(OP_SEAL);
@@ -1126,7 +1128,7 @@ module abelia_fim_tb;
       longint start;
       int     sent_before;
       wait_release();
-      host.load_all_levels(0, 1, 2, 4'b0111);
+      host.load_all_levels(0, 1, 2, 4'b1111);
       flush_mode = FLUSH_ON;
       wait_requests();
       start = edge_number + 8;
@@ -1263,7 +1265,7 @@ module abelia_fim_tb;
       logic [63:0] key;
       wait_release();
       flush_mode = FLUSH_ON;
-      host.load_all_levels(0, 1, 2, 4'b0111);
+      host.load_all_levels(0, 1, 2, 4'b1111);
 
       // SET_PAGE before and after a run closes
       host.push_set_page(32'hA000_0000);
@@ -1304,7 +1306,7 @@ module abelia_fim_tb;
         if (i % 4 == 0)
           host.push_insert(host.random_key());
       end
-      host.push_set_levels(4'b0111);
+      host.push_set_levels(4'b1111);
       wait_requests();
 
       // Reload a disabled level with a new plan
@@ -1313,7 +1315,7 @@ module abelia_fim_tb;
       host.push_level(1);
       for (int i = 0; i < 8; i++)
         host.push_lookup(host.fence_neighbour_key());
-      host.push_set_levels(4'b0111);
+      host.push_set_levels(4'b1111);
       for (int i = 0; i < 24; i++)
         host.push_lookup(host.fence_neighbour_key());
 
@@ -1332,9 +1334,10 @@ module abelia_fim_tb;
       host.push_lookup(key - 64'd1);
       host.push_lookup(key);
 
-      // Level 3 does not exist; its fences are ignored
-      for (int i = 0; i < RUN_ENTRIES; i += 17)
-        host.push_fence(3, i, 64'd0);
+      // Fences of a level at or above LEVELS are ignored
+      if (LEVELS < 4)
+        for (int i = 0; i < RUN_ENTRIES; i += 17)
+          host.push_fence(3, i, 64'd0);
       for (int i = 0; i < 24; i++)
         host.push_lookup(host.fence_neighbour_key());
       wait_requests();
@@ -1362,7 +1365,7 @@ module abelia_fim_tb;
       drain();
 
       // Mid-traffic at the minimum length; the held request goes at f + 4
-      host.load_all_levels(0, 1, 2, 4'b0111);
+      host.load_all_levels(0, 1, 2, 4'b1111);
       wait_requests();
       flush_mode    = FLUSH_RANDOM;
       flush_percent = 70;
@@ -1399,7 +1402,7 @@ module abelia_fim_tb;
       cycles(20);
       apply_reset(RESET_EDGES + 12);
       host.request_queue.delete();
-      host.load_all_levels(2, 0, 1, 4'b0111);
+      host.load_all_levels(2, 0, 1, 4'b1111);
       host.push_run(RUN_ENTRIES);
       for (int i = 0; i < 16; i++)
         host.push_lookup_choose(80);
@@ -1421,7 +1424,7 @@ module abelia_fim_tb;
       wait_release();
       for (int i = 0; i < 16; i++)
         pool[i] = host.random_key();
-      host.load_all_levels($urandom_range(3), $urandom_range(2), $urandom_range(2), 4'b0111);
+      host.load_all_levels($urandom_range(3), $urandom_range(2), $urandom_range(2), 4'b1111);
       reset_at   = edge_number + 8000 + $urandom_range(20000);
       flush_mode = FLUSH_WANDER;
       while (edge_number < 40000) begin
@@ -1429,7 +1432,7 @@ module abelia_fim_tb;
           apply_reset(RESET_EDGES + $urandom_range(3));
           host.request_queue.delete();
           reset_at = 0;
-          host.load_all_levels($urandom_range(3), $urandom_range(2), $urandom_range(2), 4'($urandom_range(7)));
+          host.load_all_levels($urandom_range(3), $urandom_range(2), $urandom_range(2), 4'($urandom_range(15)));
         end
         choice = $urandom_range(99);
         if (choice < 50)

@@ -1,0 +1,65 @@
+# ==========================================================================
+# func.sdc  Functional mode constraints of the Abelia-FIM slice
+# ==========================================================================
+# Times in ps, capacitances in fF.
+
+source /opt/signoff/sdc.tcl
+
+# ==========================================================================
+# Clock clk
+# ==========================================================================
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# Mode
+if {![info exists ::env(SCAN_ENABLE_FREE)]} {
+    # Scan shift is off in functional operation. The flow sets SCAN_ENABLE_FREE
+    # and leaves the enable free, so that the shift paths get hold repair.
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# ==========================================================================
+# Interfaces
+# ==========================================================================
+# West edge: host interface
+set west_inputs  [get_ports {rst_n req_valid req_data[*] scan_en scan_in[*]}]
+set west_outputs [get_ports {req_ready}]
+
+# East edge: DRAM-side fabric
+set east_inputs  [get_ports {flush_ready}]
+set east_outputs [get_ports {result_valid result_data[*] flush_valid flush_data[*] flush_last flush_address[*] scan_out[*]}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [concat $west_outputs $west_inputs]
+set_load 8 [concat $east_outputs $east_inputs]
+
+# ==========================================================================
+# On-chip variation
+# ==========================================================================
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# Memories have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# ==========================================================================
+# Port budgets from the mean clock arrival
+# ==========================================================================
+set outside [at_mean_arrival clk]
+
+# West edge
+set_input_delay  {*}$outside -min 0   $west_inputs
+set_input_delay  {*}$outside -max 400 $west_inputs
+set_output_delay {*}$outside -min 0   $west_outputs
+set_output_delay {*}$outside -max 400 $west_outputs
+
+# East edge
+set_input_delay  {*}$outside -min 0   $east_inputs
+set_input_delay  {*}$outside -max 450 $east_inputs
+set_output_delay {*}$outside -min 0   $east_outputs
+set_output_delay {*}$outside -max 450 $east_outputs

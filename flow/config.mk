@@ -1,0 +1,92 @@
+# ==========================================================================
+# config.mk  ORFS settings of the Abelia-FIM slice
+# ==========================================================================
+# Read by ORFS through DESIGN_CONFIG. The project Makefile sets WORK_HOME,
+# FLOW_VARIANT, NUM_CORES and DONT_USE_CELLS on the command line.
+
+# ==========================================================================
+# Common
+# ==========================================================================
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME     = abelia_fim
+export DESIGN_NICKNAME = abelia_fim
+export PLATFORM        = asap7
+export PLATFORM_DIR    = $(PROJECT_DIR)/build/platform/asap7
+
+# LVT first, so flops and clock buffers are LVT. The Makefile bars SLVT in
+# synthesis, which leaves it to repair.
+export ASAP7_USE_VT = LVT SLVT
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Repair at the slow and fast corners together
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export SDC_FILE         = $(PROJECT_DIR)/constraints/func.sdc
+export SCAN_ENABLE_FREE = 1
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+export SKIP_REPORT_METRICS = 1
+
+export SCAN_CHAINS = 8
+
+# ==========================================================================
+# Synthesis
+# ==========================================================================
+# Sources in the order of design.json
+RTL_FILES                 = $(shell sed -n '/"files"/,/]/p' $(PROJECT_DIR)/design.json | grep -o 'rtl/[A-Za-z0-9_]*\.sv')
+export VERILOG_FILES      = $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
+export SYNTH_HDL_FRONTEND = slang
+LEVELS                   ?= 4
+export VERILOG_TOP_PARAMS = LEVELS $(LEVELS)
+
+export CORNER                 = WC
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# No stock adder map and no ABC pass inside synth, which give slow logic at
+# this size. ABC_AREA = 1 selects the ABC script that maps for delay.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       = 1
+
+# ==========================================================================
+# Floorplan
+# ==========================================================================
+export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/outline.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
+
+# Outline targets, read by outline.tcl and the floorplan check
+export FLOORPLAN_UTILIZATION = 53
+export FLOORPLAN_ASPECT      = 1.25
+
+# Ports on horizontal layers, since they sit on the west and east edges
+export PIN_LAYERS = M4 M6
+
+# Row keep-out around the macros
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+
+export PLACE_DENSITY = 0.60
+
+# ==========================================================================
+# Placement
+# ==========================================================================
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export IO_PLACER_H          = $(PIN_LAYERS)
+export IO_PLACER_V          = M5
+export PLACE_PINS_ARGS      = -exclude top:* -exclude bottom:*
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# ==========================================================================
+# Finishing
+# ==========================================================================
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl

@@ -1,0 +1,62 @@
+#!/bin/bash
+# ==========================================================================
+# ci.sh  Landing checks: function, four-state, flow to placement
+# ==========================================================================
+# Every step runs, and the script fails if any step fails. The function
+# group and the flow run side by side, 4 and 8 threads.
+set -u
+cd "$(dirname "$0")/.."
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" >"$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name ($((SECONDS - start)) s), log $out/$name.log"
+    tail -n 20 "$out/$name.log"
+  fi
+}
+
+# Tools
+for tool in signoff openroad yosys verilator iverilog jq klayout; do
+  command -v "$tool" >/dev/null || { echo "FAIL  tool $tool not found"; echo "0 passed, 1 failed"; exit 1; }
+done
+
+# Function group, in the background
+(
+  signoff run signoff/abelia_fim.toml --only lock,design,bench,coverage,mutants \
+    --out "$out/signoff-function" -j 4
+) >"$out/function.log" 2>&1 &
+function_job=$!
+
+# Flow through placement, then its checks
+step flow      make --no-print-directory place NUM_CORES=8
+step withdrawn make --no-print-directory check_withdrawn NUM_CORES=8
+step floorplan make --no-print-directory check_floorplan NUM_CORES=8
+step early     signoff run signoff/abelia_fim.toml --early \
+  build/flow/results/asap7/abelia_fim/base/3_place.odb --out "$out/signoff-early" -j 8
+step xcheck    scripts/xcheck.sh
+
+# Function group result
+start=$SECONDS
+if wait "$function_job"; then
+  passed=$((passed + 1))
+  echo "PASS  function (lock, design, bench, coverage, mutants)"
+else
+  failed=$((failed + 1))
+  echo "FAIL  function, log $out/function.log"
+fi
+tail -n 12 "$out/function.log"
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

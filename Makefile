@@ -52,7 +52,7 @@ endef
 RTL         := $(shell sed -n '/"files"/,/]/p' design.json | grep -o 'rtl/[A-Za-z0-9_]*\.sv')
 SYNTH_IN    := design.json $(RTL) constraints/func.sdc $(PLATFORM).inputs
 FLOORPLAN_IN = $(STAMPS)/synth flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_IN     = $(STAMPS)/floorplan flow/pins.tcl flow/scan_stitch.tcl
+PLACE_IN     = $(STAMPS)/floorplan flow/pins.tcl flow/scan_stitch.tcl flow/supply_connect.tcl
 
 .PHONY: all platform synth floorplan place cell_counts check_withdrawn check_floorplan check_cases early clean_flow
 

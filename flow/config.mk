@@ -85,6 +85,7 @@ export IO_PLACER_H          = $(PIN_LAYERS)
 export IO_PLACER_V          = M5
 export PLACE_PINS_ARGS      = -exclude top:* -exclude bottom:*
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/supply_connect.tcl
 
 # ==========================================================================
 # Finishing

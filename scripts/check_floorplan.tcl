@@ -436,4 +436,36 @@ foreach net [$block getNets] {
     }
 }
 
+# ==========================================================================
+# Supplies
+# ==========================================================================
+# Every supply pin of every instance, macros and taps too, is on its net.
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            incr unconnected
+            if {$unconnected <= 5} {
+                miss "[$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+            }
+        }
+    }
+}
+if {$unconnected > 5} {
+    miss "$unconnected supply pins in all are not on their nets"
+}
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        miss "no supply net $name"
+    } elseif {[$net getSWires] eq ""} {
+        miss "supply net $name has no grid"
+    }
+}
+
 done

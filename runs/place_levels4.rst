@@ -74,6 +74,17 @@ The first grid read 7.3% on VDD, because a 1.0 um keep-out around each
 macro removed the core straps over the row below the F1 and P0 pair. The
 keep-out was cut to 0.2 um.
 
+A supply check added to ``scripts/check_floorplan.tcl`` then failed on
+this database with 5,084 supply pins on no net, all on buffers that
+placement repair adds after the grid's ``global_connect``.
+``flow/supply_connect.tcl`` joins them before detailed placement, and the
+rerun placement (320 s, commit c7bfbd3) passes the check. Its timing was
+not read again.
+
+The landing checks (``.ci/run``) passed on a clean clone of commit
+5d9ec15 in 11 min 37 s: flow 603 s, early sign-off 69 s, the function
+group (bench, coverage at 100% of lines and branches, mutants) alongside.
+
 4. Not checked
 ==============
 

@@ -964,6 +964,7 @@ module abelia_fim_tb;
       longint first_valid;
       longint close_to_valid;
       longint done_to_valid;
+      longint chain_to_valid;
       longint start;
       wait_release();
       flush_mode = FLUSH_OFF;
@@ -1022,6 +1023,36 @@ module abelia_fim_tb;
         release_edge = close_edge + close_to_valid - done_to_valid + offset;
         wait_record_open(model.records_sent + 1);
         host.push_lookup_choose(90);
+      end
+      drain();
+
+      // Two full runs closed back to back, so that the second merge follows the first at once
+      host.push_run(2 * RUN_ENTRIES);
+      wait_record_open(model.records_sent);
+      start = record_open_edge;
+      wait_record_open(model.records_sent + 1);
+      chain_to_valid = record_open_edge - start;
+      drain();
+
+      // The same pair behind a record held at its last beat. The first merged run waits while
+      // the second merges, and the beat is released so that the swap falls on the edges around
+      // the end of the second merge. The end of a merge drifts by a few edges against the port,
+      // so the window is swept three times.
+      flush_mode   = FLUSH_HOLD;
+      release_edge = FAR;
+      host.push_run(RUN_ENTRIES);
+      wait_record_open(model.records_sent);
+      for (int pass = 0; pass < 18; pass++) begin
+        host.push_run(RUN_ENTRIES);
+        wait_requests();
+        start = close_edge;
+        host.push_run(RUN_ENTRIES);
+        wait_requests();
+        release_edge = start + close_to_valid - done_to_valid + chain_to_valid + pass % 6 - 4;
+        wait_record_open(model.records_sent + 1);
+        host.push_lookup_choose(90);
+        release_edge = edge_number + 1;
+        wait_record_open(model.records_sent + 1);
       end
       drain();
       finish_run();
@@ -1538,7 +1569,7 @@ module abelia_fim_tb;
     // The random-start test begins without reset
     if (test_name == "reset_edges")
       reset_edges_left = 0;
-    if (test_name == "random")
+    if (test_name == "random" || test_name == "flush_stall")
       watchdog_edges = 120000;
 
     forever begin

@@ -318,8 +318,8 @@ proc is_buffer {inst} {
     return [regexp {^BUFx} [[$inst getMaster] getName]]
 }
 
-# Scan inputs and flop outputs reached from a net, through buffers
-proc reached {net} {
+# Instances whose input PIN a net reaches through buffers, and the ports on the way
+proc reached {net pin} {
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -327,8 +327,8 @@ proc reached {net} {
         }
         set inst [$iterm getInst]
         if {[is_buffer $inst]} {
-            lappend found {*}[reached [[$inst findITerm Y] getNet]]
-        } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend found {*}[reached [[$inst findITerm Y] getNet] $pin]
+        } elseif {[[$iterm getMTerm] getName] eq $pin} {
             lappend found $inst
         }
     }
@@ -350,7 +350,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         miss "no port $port"
         continue
     }
-    set next [lsearch -all -inline -not -exact [reached [$bterm getNet]] $port]
+    set next [lsearch -all -inline -not -exact [reached [$bterm getNet] SI] $port]
     set length 0
     while {[llength $next] == 1 && [lindex $next 0] ne "scan_out\[$chain\]"} {
         set flop [lindex $next 0]
@@ -361,7 +361,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set on_chain($flop) 1
         incr length
         set next {}
-        foreach item [reached [[$flop findITerm QN] getNet]] {
+        foreach item [reached [[$flop findITerm QN] getNet] SI] {
             if {[string match scan_out* $item] || [info exists on_chain($item)]} {
                 lappend next $item
             }
@@ -382,22 +382,7 @@ if {[llength $lengths] > 0 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc:
 puts "check_floorplan: [llength $scan_flops] scan flops, chains of $lengths"
 
 # Scan enable on every scan flop, through buffers
-proc enabled {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[is_buffer $inst]} {
-            lappend found {*}[enabled [[$inst findITerm Y] getNet]]
-        } elseif {[[$iterm getMTerm] getName] eq "SE"} {
-            lappend found $inst
-        }
-    }
-    return $found
-}
-foreach inst [enabled [[$block findBTerm scan_en] getNet]] {
+foreach inst [reached [[$block findBTerm scan_en] getNet] SE] {
     set has_enable($inst) 1
 }
 set missing 0

@@ -208,6 +208,15 @@ block and on ``req_valid`` and the opcode at the pins in the same cycle.
 - After a lookup is taken at edge A, ``req_ready`` is low at edges A + 1
   to A + 7. A second lookup is therefore taken at A + 8 at the earliest,
   which keeps the probes of two lookups apart.
+- ``req_ready`` is also low at A + 8 when the lookup taken at A follows a
+  lookup on the same frozen run by exactly 8 edges and the block is still
+  reading that run's page record with ``flush_ready`` high. The two lookups
+  leave the frozen run's fingerprint memory no free slot, and the extra
+  edge gives the flush one. Lookups offered every cycle are then taken 8
+  and 9 edges apart in turn. The rule ends when the record's last entry has
+  been read, a few edges before its last beat is shown. While
+  ``flush_ready`` is low, the block stops reading once four entries are
+  buffered, and A + 8 then stays open.
 - ``req_ready`` is also low while the block cannot take an insert: the
   filling run is full and no bank may open a new one, or a sealed run is
   being padded. A free bank opens a new run only while at most one closed
@@ -216,9 +225,11 @@ block and on ``req_valid`` and the opcode at the pins in the same cycle.
 - Nothing else lowers ``req_ready``.
 
 The block sustains one insert every 4 cycles together with one lookup
-every 12 cycles. Lookups offered faster than one in 12 are taken at one in
-8. They then take the memory slots that the flush would use, so page
-records and then inserts stall until the burst ends. Results stay correct.
+every 12 cycles. Lookups offered faster than one in 12 are taken 8 and 9
+edges apart in turn while a page record is read, and 8 apart otherwise.
+The flush then gets one memory slot in 17 cycles, so a page record takes
+about 4,400 cycles and inserts slow down once every bank is in use. Results
+stay correct.
 
 8. Meeting on one address or resource
 =====================================
@@ -263,8 +274,11 @@ follows, where run k's record is the k-th page record since reset.
 8.2 Bursts
 ----------
 
-A lookup burst at one in 8 stops the flush and, once every bank is in use,
-inserts. Every result stays exact and the latency stays L.
+A lookup burst offered faster than one in 12 slows the flush to one
+fingerprint read in 17 cycles and, once every bank is in use, slows
+inserts. It stops neither, so a run closed during the burst is frozen and
+searched by the burst's later lookups. Every result stays exact and the
+latency stays L.
 
 9. Reset
 ========

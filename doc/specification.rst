@@ -235,8 +235,14 @@ The budget for one run of 256 entries is derived below.
    ============================================= ============ ===========
 
 Lookups at one in 12 use 8 of every 12 key slots of the frozen bank, which
-leaves 4 for the flush. Lookups at one in 8 use them all, so the flush
-stops for the length of such a burst.
+leaves 4 for the flush. Two lookups taken 8 edges apart leave no key slot
+between their probes, and lookups at one in 8 would use every slot and stop
+the flush for the length of the burst. The request port therefore holds the
+lookup after such a pair back by one edge while the flush waits for a key
+read (section 5.5). Lookups offered every cycle are then taken 8 and 9
+edges apart in turn, and the flush gets one key slot in every 17 cycles. A
+page record takes about 4,400 cycles in such a burst, so inserts slow down
+once every bank is in use, but the rotation never stops.
 
 5.5 Request acceptance
 ----------------------
@@ -248,6 +254,17 @@ two lookups collide on the frozen macro. About 500 ps remain for that
 decode after the 400 ps input delay. Ready is low for the 7 edges after a
 lookup is taken and while no insert can be taken. That leaves 5 open edges
 in 12, which carry one lookup and three inserts of the sustained workload.
+
+Ready is also low at edge A + 8 after a lookup taken at edge A when the
+flush was waiting for a key read at edge A + 1 and had been granted none
+since the second edge after the previous lookup. Only a lookup taken 8
+edges after a lookup on the same frozen bank can meet that condition,
+because a later one leaves the key slot at A + 1 free. The sustained
+workload therefore never meets it. The flush's request and grant are
+registered at the port and judged at edge A + 2, where they stop the hold
+counter for one edge, so they never enter the decode from the pins. The
+flush waits for a key read from the freeze until it has read entry 255,
+except while four entries are buffered.
 
 6. Bank rotation
 ================

@@ -73,25 +73,29 @@ module abelia_fim
   logic [143:0] request_fields;
   logic         reserve_grant;
   logic         seal_done;
+  logic         flush_key_request;
+  logic         flush_key_grant;
 
   fim_request_port u_request_port (
-    .clk              (clk),
-    .reset            (reset[RESET_PORT]),
-    .reset_early      (reset_early),
-    .req_valid        (req_valid),
-    .req_ready        (req_ready),
-    .req_data         (req_data),
-    .reserve_grant    (reserve_grant),
-    .seal_done        (seal_done),
-    .insert_valid     (insert_valid),
-    .lookup_valid     (lookup_valid),
-    .set_levels_valid (set_levels_valid),
-    .set_page_valid   (set_page_valid),
-    .load_fence_valid (load_fence_valid),
-    .seal_valid       (seal_valid),
-    .run_start        (run_start),
-    .run_close        (run_close),
-    .request_fields   (request_fields)
+    .clk                (clk),
+    .reset              (reset[RESET_PORT]),
+    .reset_early        (reset_early),
+    .req_valid          (req_valid),
+    .req_ready          (req_ready),
+    .req_data           (req_data),
+    .reserve_grant      (reserve_grant),
+    .seal_done          (seal_done),
+    .flush_read_waiting (flush_key_request),
+    .flush_read_granted (flush_key_grant),
+    .insert_valid       (insert_valid),
+    .lookup_valid       (lookup_valid),
+    .set_levels_valid   (set_levels_valid),
+    .set_page_valid     (set_page_valid),
+    .load_fence_valid   (load_fence_valid),
+    .seal_valid         (seal_valid),
+    .run_start          (run_start),
+    .run_close          (run_close),
+    .request_fields     (request_fields)
   );
 
   logic [LEVELS-1:0]     level_enable;
@@ -178,9 +182,7 @@ module abelia_fim
 
   logic                     flush_start;
   logic [PAGE_WIDTH-1:0]    frozen_page;
-  logic                     flush_key_request;
   logic [7:0]               flush_key_address;
-  logic                     flush_key_grant;
   logic                     flush_payload_request;
   logic [7:0]               flush_payload_address;
   logic                     flush_payload_grant;

@@ -20,6 +20,10 @@ module fim_request_port
   input  logic         reserve_grant,
   input  logic         seal_done,
 
+  // Flush fingerprint reads at the frozen bank
+  input  logic         flush_read_waiting,
+  input  logic         flush_read_granted,
+
   // Decoded request, one edge after acceptance
   output logic         insert_valid,
   output logic         lookup_valid,
@@ -90,7 +94,40 @@ module fim_request_port
     end
   end
 
-  // Seven edges closed after a lookup
+  // Flush slots between two lookups' probes
+  // The flush signals come from the east channel, so they are registered
+  // here and judged two edges after the lookup, off the pin decode path.
+  logic flush_waiting_seen;
+  logic flush_granted_seen;
+  logic flush_served;
+  logic lookup_delayed;
+  logic flush_starved;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flush_waiting_seen <= 1'b0;
+      flush_granted_seen <= 1'b0;
+      lookup_delayed     <= 1'b0;
+    end else begin
+      flush_waiting_seen <= flush_read_waiting;
+      flush_granted_seen <= flush_read_granted;
+      lookup_delayed     <= lookup_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset | lookup_delayed) begin
+      flush_served <= 1'b0;
+    end else if (flush_granted_seen) begin
+      flush_served <= 1'b1;
+    end
+  end
+
+  // A lookup whose probes follow the last one's with no flush read between
+  // them holds the port one edge longer, so the flush gets the next slot.
+  assign flush_starved = lookup_delayed & flush_waiting_seen & ~flush_served & ~flush_granted_seen;
+
+  // Seven edges closed after a lookup, eight for a starved flush
   logic [2:0] lookup_hold;
   logic       lookup_block;
 
@@ -101,7 +138,7 @@ module fim_request_port
       lookup_hold <= 3'd0;
     end else if (take_lookup) begin
       lookup_hold <= 3'd6;
-    end else if (lookup_hold != 3'd0) begin
+    end else if ((lookup_hold != 3'd0) & ~flush_starved) begin
       lookup_hold <= lookup_hold - 3'd1;
     end
   end

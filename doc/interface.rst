@@ -219,9 +219,11 @@ block and on ``req_valid`` and the opcode at the pins in the same cycle.
   buffered, and A + 8 then stays open.
 - ``req_ready`` is also low while the block cannot take an insert: the
   filling run is full and no bank may open a new one, or a sealed run is
-  being padded. A free bank opens a new run only while at most one closed
-  run waits for its merge, so that every closed run keeps a merge target. Because the port takes requests in order, every request waits in
-  that time, lookups too.
+  being padded. A free bank goes first to a closed run that waits for a
+  merge target. It is held for a new run only when no merge can start and
+  at most one run is filling or waits for its merge, so that every closed
+  run keeps a merge target. Because the port takes requests in order,
+  every request waits in that time, lookups too.
 - Nothing else lowers ``req_ready``.
 
 The block sustains one insert every 4 cycles together with one lookup

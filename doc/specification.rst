@@ -291,6 +291,16 @@ the run to the merge target. The three passes ping-pong between two banks,
 and the result lands in the target of pass 1. When the merge ends, the
 source bank returns to free and the target becomes sealed.
 
+A free bank goes first to the oldest closed run as its merge target, and
+the merge starts at the same edge. A free bank is reserved for the next run
+only when no merge can start and at most one run is filling or closed and
+waiting for its merge. At most two runs therefore wait for a merge, and a
+bank for each of them is freed by the merge ahead of it or by the frozen
+run's retirement, so the rotation cannot lock. With inserts offered every
+cycle from reset, for example, three banks are full near edge 790, and the
+bank that the first merge frees near edge 1,090 becomes the second merge's
+target.
+
 A sealed run becomes frozen only after the frozen run's last beat has been
 taken on the flush port. The swap takes effect for lookups taken after it.
 The old frozen bank returns to free only after the last lookup taken before

@@ -10,8 +10,9 @@ Abelia-FIM design review
 The plan was reviewed before design work by reviewers who had no part in
 it and had only the requirements and the plan. Each fault below was shown
 with a failing case. The plan was fixed as the table says, and the
-specification and the interface document carry the fixes. The bench runs
-are named by their ``+test`` argument.
+specification and the interface document carry the fixes. A second review
+of the plan, made while the layout was closed, added R9 to R11. The bench
+runs are named by their ``+test`` argument.
 
 1. Findings
 ===========
@@ -47,9 +48,25 @@ The findings, their fixes and their cover are listed below.
                  need 168 um in a core about 153 um tall.     column F0 as a third macro, pins east.       the floorplan script's ``LEVELS`` = 4 case
    R7   medium   A feed along every M9 strap reads under 1%   Sign-off feeds points on the M9 straps       the sign-off drop check with the stated
                  at any mesh pitch and cannot size the grid.  50 um apart, and the grid is sized to 3%.    sources
-   R8   low      Lookups every 8 cycles take every key slot   No change. The case lies outside the         ``lookup_burst``: a burst at one in 8 for
-                 of the frozen macro, so flush, swap and      sustained workload and results stay exact.   2,000 cycles, every result and page
-                 inserts stop for the burst.                  The interface document states it.            checked, inserts resuming
+   R8   low      Lookups every 8 cycles take every key slot   First left as is, since results stay exact.  ``lookup_burst``: a burst offered every
+                 of the frozen macro, so flush, swap and      R11 showed the stop can be endless, and its  cycle for 2,000 cycles, every result and
+                 inserts stop for the burst.                  fix replaces this entry.                     page checked, inserts resuming
+   R9   medium   A ``SET_PAGE`` taken the edge after a run's  None needed. The address is bound at the     ``config``: ``SET_PAGE`` at the edge after
+                 256th insert or ``SEAL`` goes to that run    edge that takes the closing request, and a   the closing insert and after ``SEAL``,
+                 if the address is bound when the bank        later ``SET_PAGE`` applies to the next run.  with two closed runs waiting and with the
+                 leaves fill, four groups later. Its own      The specification states it.                 flush held back, every record's address
+                 page is never written and the next run                                                    checked
+                 overwrites it.
+   R10  high     Inserts every cycle from reset fill three    None needed in the RTL. A free bank goes     ``flush_stall``: inserts offered every
+                 banks while bank 0 merges. If the bank that  first to a closed run that waits for a       cycle from reset for 14 runs, with the
+                 merge frees opens for fill, no merge target  merge target. The rule was missing from the  flush open and held back, each wait at
+                 is left and ``req_ready`` stays low until    specification and is now stated.             ``req_ready`` bounded
+                 reset.
+   R11  high     A host that polls with a lookup every cycle  After two lookups 8 edges apart,             ``lookup_burst``: a polling phase that
+                 takes every key slot of the frozen bank.     ``req_ready`` stays low one more edge while  must hit and see the record complete;
+                 The flush stops, the next run never          the flush waits for a key read. Lookups are  ``lookup_spacing``: 8 and 9 edges apart
+                 freezes, and the poll misses for ever.       then taken 8 and 9 apart, and the flush      in turn while a record is read, 8 apart
+                                                              gets one slot in 17 cycles.                  otherwise
    ==== ======== ============================================ ============================================ ==========================================
 
 The budget review also put the one-cycle probe loop at about 780 ps at the

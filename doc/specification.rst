@@ -301,6 +301,11 @@ cycle from reset, for example, three banks are full near edge 790, and the
 bank that the first merge frees near edge 1,090 becomes the second merge's
 target.
 
+With ``flush_ready`` high and no lookups, an insert waits at ``req_ready``
+for one merge and the swap that frees a bank at most, about 1,130 edges in
+that example. The testbench fails a run in which an insert waits for more
+than three run periods (3,072 edges).
+
 A sealed run becomes frozen only after the frozen run's last beat has been
 taken on the flush port. The swap takes effect for lookups taken after it.
 The old frozen bank returns to free only after the last lookup taken before

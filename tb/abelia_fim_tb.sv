@@ -6,6 +6,8 @@ module abelia_fim_tb;
 
   localparam longint FAR         = 64'sh3FFF_FFFF_FFFF_FFFF;
   localparam int     RESET_EDGES = 4;
+  // Longest wait at req_ready with flush_ready high and no lookups, three run periods
+  localparam int     STALL_EDGES = 3072;
 
   // ========================================================================
   // Ports and clock
@@ -77,12 +79,18 @@ module abelia_fim_tb;
   localparam int FLUSH_WANDER = 4;
   localparam int FLUSH_HOLD   = 5;
 
+  // Flush key reads as far as the ports tell
+  localparam int READ_UNKNOWN = 0;
+  localparam int READ_WAITING = 1;
+  localparam int READ_IDLE    = 2;
+
   fim_model       model;
   queued_request  offered;
   longint         offered_since;
   expected_result result_queue [$];
 
   string  test_name;
+  string  phase_name;
   int     seed;
   longint edge_number;
   longint watchdog_edges;
@@ -98,8 +106,14 @@ module abelia_fim_tb;
 
   // Port tracking
   longint       last_lookup_edge;
+  longint       previous_lookup_edge;
+  int           last_lookup_record;
+  int           previous_lookup_record;
   longint       last_insert_edge;
-  bit           exact_spacing;
+  bit           check_spacing;
+  int           flush_reading;
+  int           flush_high_edges;
+  int           flush_low_edges;
   bit           flush_pending;
   logic [255:0] pending_data;
   logic         pending_last;
@@ -115,6 +129,17 @@ module abelia_fim_tb;
   longint       close_edges [$];
   longint       record_open_edge;
   longint       record_done_edge;
+  longint       last_page_edge;
+  longint       last_beat_edge;
+  logic [31:0]  record_pages [$];
+
+  // Liveness, counted over consecutive edges with flush_ready high (0: off)
+  int           request_limit;
+  int           beat_limit;
+  int           request_wait;
+  int           beat_wait;
+  int           longest_request_wait;
+  int           longest_beat_wait;
 
   // Counts and figures
   int     dropped_requests;
@@ -123,6 +148,9 @@ module abelia_fim_tb;
   int     hits_seen;
   int     release_checks;
   int     spacing_checks;
+  int     spacing_holds;
+  int     spacing_idle;
+  int     spacing_errors;
   int     idle_checks;
   int     either_lookups;
   longint workload_first_arrival;
@@ -160,7 +188,14 @@ module abelia_fim_tb;
   endclass
 
   function automatic void mismatch(string text);
-    log.add(text);
+    log.add((phase_name == "") ? text : {phase_name, ": ", text});
+  endfunction
+
+  // A spacing fault repeats at every pair of lookups, so only the first few are listed.
+  function automatic void spacing_mismatch(string text);
+    spacing_errors++;
+    if (spacing_errors <= 8)
+      mismatch(text);
   endfunction
 
   // The simulator stops at the first $error outside a final block, so each mismatch is repeated here
@@ -171,8 +206,10 @@ module abelia_fim_tb;
       $display("run did not reach its end (edge %0d)", edge_number);
     $display("summary: test %s, %0d edges, %0d results, %0d hits, %0d beats, %0d resets, %0d mismatches",
              test_name, edge_number, results_checked, hits_seen, beats_checked, resets_applied, log.count);
-    $display("checks: %0d first requests after reset, %0d lookup spacings, %0d idle ready, %0d lookups in a swap window",
-             release_checks, spacing_checks, idle_checks, either_lookups);
+    $display("checks: %0d first requests after reset, %0d lookup spacings (%0d held for the flush, %0d open with no flush read), %0d idle ready, %0d lookups in a swap window",
+             release_checks, spacing_checks, spacing_holds, spacing_idle, idle_checks, either_lookups);
+    if (spacing_errors > 8)
+      $display("%0d lookup spacing mismatches, the first 8 listed", spacing_errors);
     if (log.count == 0 && test_done)
       $display("BENCH PASS");
     else
@@ -408,6 +445,20 @@ module abelia_fim_tb;
   // ========================================================================
   // Edge evaluation
   // ========================================================================
+  // The flush waits for a key read from the freeze until it has read entry 255, except while four
+  // entries are buffered. The ports show neither end exactly, so the freeze before a record opens,
+  // its last 8 beats and a change of flush_ready are left unknown.
+  function automatic int flush_read_state(longint n);
+    if (!model.record_open && model.pending_records() == 0)
+      return READ_IDLE;
+    if (model.record_open && flush_low_edges >= 128 && n - record_open_edge >= 128)
+      return READ_IDLE;
+    if (model.record_open && flush_high_edges >= 16 && model.beat < RECORD_BEATS - 8 &&
+        last_lookup_record == model.records_sent && previous_lookup_record == model.records_sent)
+      return READ_WAITING;
+    return READ_UNKNOWN;
+  endfunction
+
   // Runs just after each falling edge: drives the inputs for the next rising edge, samples the
   // outputs that this edge will see, and applies the edge to the model.
   function automatic void step();
@@ -423,6 +474,7 @@ module abelia_fim_tb;
     int             latency;
     bit             matched;
     string          text;
+    bit             pair;
     expected_result expected;
     expected_result head;
     int             closed_before;
@@ -478,6 +530,8 @@ module abelia_fim_tb;
         endcase
       end
     endcase
+    flush_high_edges = flush_ready ? flush_high_edges + 1 : 0;
+    flush_low_edges  = flush_ready ? 0 : flush_low_edges + 1;
 
     // Request offer, held until taken
     if (offered == null && host.request_queue.size() > 0 && host.request_queue[0].arrival <= n) begin
@@ -511,12 +565,32 @@ module abelia_fim_tb;
           mismatch($sformatf("request held from edge %0d not taken at edge %0d, four edges after reset ended",
                              offered_since, n));
       end
-      if (judging && exact_spacing && !hold_low && last_lookup_edge > 0 && n == last_lookup_edge + LOOKUP_SPACING &&
-          offered != null && offered_since <= last_lookup_edge + 1 && opcode != OP_INSERT && opcode != OP_SEAL) begin
-        spacing_checks++;
-        if (!taken)
-          mismatch($sformatf("request offered since edge %0d not taken at edge %0d, 8 after the lookup",
-                             offered_since, n));
+
+      // Lookup spacing: 8 edges, or 9 after two lookups 8 apart while the flush waits for a key read.
+      // Where the ports cannot tell whether the flush waits, either is accepted.
+      if (n == last_lookup_edge + 1)
+        flush_reading = flush_read_state(n);
+      if (judging && check_spacing && !hold_low && last_lookup_edge > 0 && offered != null &&
+          offered_since <= last_lookup_edge + 1 && opcode != OP_INSERT && opcode != OP_SEAL) begin
+        pair = (last_lookup_edge - previous_lookup_edge == LOOKUP_SPACING);
+        if (n == last_lookup_edge + LOOKUP_SPACING) begin
+          spacing_checks++;
+          if (pair && flush_reading == READ_WAITING) begin
+            spacing_holds++;
+            if (taken)
+              spacing_mismatch($sformatf("request taken at edge %0d, 8 after the lookup at edge %0d, which followed one by 8 while the flush waited for a key read",
+                                         n, last_lookup_edge));
+          end else if (!pair || flush_reading == READ_IDLE) begin
+            if (pair)
+              spacing_idle++;
+            if (!taken)
+              spacing_mismatch($sformatf("request offered since edge %0d not taken at edge %0d, 8 after the lookup%s",
+                                         offered_since, n, pair ? ", with no flush read waiting" : ""));
+          end
+        end else if (n == last_lookup_edge + LOOKUP_SPACING + 1 && !taken) begin
+          spacing_mismatch($sformatf("request offered since edge %0d not taken at edge %0d, 9 after the lookup",
+                                     offered_since, n));
+        end
       end
       // With no closed run in the block, no lookup closing the port and the run former long idle,
       // nothing is left that may lower req_ready.
@@ -606,8 +680,12 @@ module abelia_fim_tb;
 
     // Request taken at this edge
     if (taken) begin
-      if (opcode == OP_LOOKUP)
-        last_lookup_edge = n;
+      if (opcode == OP_LOOKUP) begin
+        previous_lookup_edge   = last_lookup_edge;
+        previous_lookup_record = last_lookup_record;
+        last_lookup_edge       = n;
+        last_lookup_record     = model.record_open ? model.records_sent : -1;
+      end
       if (opcode == OP_INSERT)
         last_insert_edge = n;
       if (!judging || in_drop || hold_low) begin
@@ -629,6 +707,8 @@ module abelia_fim_tb;
           close_edge = n;
           close_edges.push_back(n);
         end
+        if (opcode == OP_SET_PAGE)
+          last_page_edge = n;
         if (model.misuse != "") begin
           mismatch({"bench misuse: ", model.misuse});
           model.misuse = "";
@@ -651,11 +731,37 @@ module abelia_fim_tb;
       if (model.records_sent != sent_before) begin
         record_done_edge = n;
         release_edge     = FAR;
+        record_pages.push_back(flush_address);
       end
       if (text != "")
         mismatch(text);
       beats_checked++;
+      last_beat_edge = n;
     end
+
+    // Liveness
+    if (judging && !hold_low && flush_ready === 1'b1) begin
+      request_wait = (offered != null) ? request_wait + 1 : 0;
+      beat_wait    = (model.pending_records() > 0 && !flush_taken) ? beat_wait + 1 : 0;
+    end else begin
+      request_wait = 0;
+      beat_wait    = 0;
+    end
+    if (request_wait > longest_request_wait)
+      longest_request_wait = request_wait;
+    if (beat_wait > longest_beat_wait)
+      longest_beat_wait = beat_wait;
+    if (request_limit > 0 && request_wait >= request_limit) begin
+      mismatch($sformatf("liveness: request offered since edge %0d (opcode %0d) not taken in %0d edges with flush_ready high, %0d runs closed, %0d records sent",
+                         offered_since, offered.data[255:252], request_limit, model.runs_closed, model.records_sent));
+      $finish;
+    end
+    if (beat_limit > 0 && beat_wait >= beat_limit) begin
+      mismatch($sformatf("liveness: no flush beat in %0d edges with flush_ready high and %0d records waiting, %0d records sent",
+                         beat_limit, model.pending_records(), model.records_sent));
+      $finish;
+    end
+
     flush_pending   = judging && flush_seen && !flush_ready;
     pending_data    = flush_data;
     pending_last    = flush_last;
@@ -666,6 +772,7 @@ module abelia_fim_tb;
       model.reset();
       result_queue.delete();
       close_edges.delete();
+      record_pages.delete();
       flush_pending   = 0;
       orphan_reported = 0;
       judging         = 1;
@@ -756,11 +863,24 @@ module abelia_fim_tb;
       end
     endtask
 
-    task finish_run();
+    task close_phase();
       drain();
       cycles(40);
       if (model.filling.size() > 0)
         mismatch($sformatf("bench left %0d entries in an open run", model.filling.size()));
+    endtask
+
+    // A phase appended to a run starts from reset, as its case assumes the bank state after it
+    task open_phase(string name);
+      phase_name = name;
+      apply_reset(RESET_EDGES);
+      flush_mode    = FLUSH_ON;
+      request_limit = STALL_EDGES;
+      beat_limit    = STALL_EDGES;
+    endtask
+
+    task finish_run();
+      close_phase();
       test_done = 1;
       $finish;
     endtask
@@ -959,7 +1079,7 @@ module abelia_fim_tb;
     endtask
 
     // Flush held back for thousands of cycles across three runs with their own pages, then freeze
-    // swaps timed against the end of a merge
+    // swaps timed against the end of a merge, then inserts back to back from reset
     task test_flush_stall();
       longint first_valid;
       longint close_to_valid;
@@ -1054,22 +1174,67 @@ module abelia_fim_tb;
         release_edge = edge_number + 1;
         wait_record_open(model.records_sent + 1);
       end
-      drain();
+      close_phase();
+
+      rotation_phase();
       finish_run();
     endtask
 
-    // Lookups offered every cycle are taken exactly 8 apart
+    // Lookups offered every cycle: exactly 8 apart with no flush read waiting, 8 and 9 in turn while
+    // a record is read with flush_ready high
     task test_lookup_spacing();
+      longint start;
+      int     holds_before;
+      int     idle_before;
       wait_release();
       host.load_all_levels(1, 2, 0, 4'b1111);
       flush_mode          = FLUSH_UNTIL;
       flush_until_records = 0;
       host.push_run(RUN_ENTRIES);
       wait_record_open(0);
-      exact_spacing = 1;
-      for (int i = 0; i < 200; i++)
+
+      // Record held at its first beat, so the flush stops reading
+      check_spacing = 1;
+      idle_before   = spacing_idle;
+      push_spacing_lookups();
+      wait_requests();
+      wait_results();
+      if (spacing_idle - idle_before < 100)
+        mismatch($sformatf("%0d lookup pairs checked with the flush held back, at least 100 expected", spacing_idle - idle_before));
+
+      // Record read with flush_ready high
+      flush_mode   = FLUSH_ON;
+      holds_before = spacing_holds;
+      start        = edge_number;
+      push_spacing_lookups();
+      while (model.records_sent == 0 && edge_number < start + 17 * RUN_ENTRIES + 1000) begin
+        if (host.request_queue.size() == 0)
+          host.push_lookup_choose(80);
+        @(posedge clk);
+      end
+      if (model.records_sent == 0)
+        mismatch($sformatf("record 0 not complete %0d edges into a lookup burst", edge_number - start));
+      else
+        $display("lookup spacing: record 0 complete %0d edges into a lookup burst", edge_number - start);
+      if (spacing_holds - holds_before < 100)
+        mismatch($sformatf("%0d lookups held one edge for the flush, at least 100 expected", spacing_holds - holds_before));
+
+      // Nothing left to flush
+      idle_before = spacing_idle;
+      for (int i = 0; i < 100; i++)
         host.push_lookup_choose(80);
       wait_requests();
+      wait_results();
+      if (spacing_idle - idle_before < 90)
+        mismatch($sformatf("%0d lookup pairs checked with nothing to flush, at least 90 expected", spacing_idle - idle_before));
+      check_spacing = 0;
+      finish_run();
+    endtask
+
+    // Lookups back to back, then each followed by another request
+    task push_spacing_lookups();
+      for (int i = 0; i < 200; i++)
+        host.push_lookup_choose(80);
       for (int i = 0; i < 40; i++) begin
         host.push_lookup_choose(80);
         case (i % 5)
@@ -1080,11 +1245,6 @@ module abelia_fim_tb;
           default: host.push_plain(OP_SEAL);
         endcase
       end
-      wait_requests();
-      wait_results();
-      exact_spacing       = 0;
-      flush_until_records = 1;
-      finish_run();
     endtask
 
     // Reset in mid-group, mid-merge, mid-flush and mid-seal, each followed by a full run
@@ -1154,7 +1314,7 @@ module abelia_fim_tb;
       finish_run();
     endtask
 
-    // A lookup burst at one in 8 for 2,000 cycles inside the workload
+    // A lookup burst at one in 8 for 2,000 cycles inside the workload, then a host polling one key
     task test_lookup_burst();
       longint start;
       int     sent_before;
@@ -1179,6 +1339,9 @@ module abelia_fim_tb;
       drain();
       if (model.records_sent <= sent_before)
         mismatch("no page record after the burst");
+      close_phase();
+
+      polling_lookup_phase();
       finish_run();
     endtask
 
@@ -1291,7 +1454,8 @@ module abelia_fim_tb;
       flush_until_records = number + 1;
     endtask
 
-    // Configuration: SET_LEVELS, LOAD_FENCE reloads, SET_PAGE around a run's close, reserved codes
+    // Configuration: SET_LEVELS, LOAD_FENCE reloads, SET_PAGE around a run's close, reserved codes,
+    // then SET_PAGE at the edge after each kind of close
     task test_config();
       logic [63:0] key;
       wait_release();
@@ -1375,6 +1539,9 @@ module abelia_fim_tb;
       wait_results();
       host.push_run(20);
       host.push_seal();
+      close_phase();
+
+      page_boundary_phase();
       finish_run();
     endtask
 
@@ -1506,6 +1673,174 @@ module abelia_fim_tb;
       drain(40000);
       finish_run();
     endtask
+
+    // SET_PAGE taken at the edge after a run closes belongs to the next run
+    task page_boundary_phase();
+      logic [31:0] pages [$];
+      longint      start;
+      open_phase("page boundary");
+
+      // 256th insert at edge t, SET_PAGE at t + 1, with a free bank for the next run
+      host.push_set_page(32'h0A00_0000);
+      host.push_run(RUN_ENTRIES);
+      host.push_set_page(32'h0B00_0000);
+      wait_requests();
+      check_page_follows_close();
+      host.push_run(RUN_ENTRIES);
+      host.push_set_page(32'h0C00_0000);
+      wait_requests();
+      check_page_follows_close();
+
+      // Third run closes while the first merges, so SET_PAGE may wait for a bank
+      host.push_run(RUN_ENTRIES);
+      host.push_set_page(32'h0D00_0000);
+      wait_requests();
+      $display("page boundary: run closed at edge %0d, SET_PAGE taken at edge %0d", close_edge, last_page_edge);
+
+      // SEAL, then SET_PAGE at once
+      host.push_run(100);
+      host.push_seal();
+      host.push_set_page(32'h0E00_0000);
+      host.push_run(40);
+      host.push_seal();
+      host.push_set_page(32'h0F00_0000);
+      wait_requests();
+
+      // Full run on the last address, then the register's increment and a change while filling
+      host.push_run(RUN_ENTRIES);
+      host.push_run(10);
+      host.push_set_page(32'h1100_0000);
+      host.push_run(5);
+      host.push_seal();
+      host.push_seal();
+      drain();
+      pages = '{32'h0A00_0000, 32'h0B00_0000, 32'h0C00_0000, 32'h0D00_0000, 32'h0E00_0000,
+                32'h0F00_0000, 32'h1100_0000};
+
+      // Same boundaries with the flush held back, runs sealed behind the frozen one
+      flush_mode = FLUSH_OFF;
+      start      = edge_number;
+      host.push_set_page(32'h2000_0000);
+      host.push_run(RUN_ENTRIES);
+      host.push_set_page(32'h2100_0000);
+      wait_requests();
+      check_page_follows_close();
+      host.push_run(RUN_ENTRIES);
+      host.push_set_page(32'h2200_0000);
+      host.push_run(128);
+      host.push_seal();
+      host.push_set_page(32'h2300_0000);
+      host.push_run(RUN_ENTRIES);
+      host.push_set_page(32'h2400_0000);
+      while (edge_number < start + 5000)
+        @(posedge clk);
+      drain();
+      pages.push_back(32'h2000_0000);
+      pages.push_back(32'h2100_0000);
+      pages.push_back(32'h2200_0000);
+      pages.push_back(32'h2300_0000);
+
+      // Every record at its own page
+      if (record_pages.size() != pages.size())
+        mismatch($sformatf("%0d page records sent, %0d expected", record_pages.size(), pages.size()));
+      foreach (pages[i])
+        if (i < record_pages.size() && record_pages[i] !== pages[i])
+          mismatch($sformatf("record %0d at page %h, expected %h", i, record_pages[i], pages[i]));
+      $display("page boundary: longest wait at req_ready %0d edges, for a flush beat %0d edges",
+               longest_request_wait, longest_beat_wait);
+    endtask
+
+    // Last SET_PAGE at the edge after the last close
+    task check_page_follows_close();
+      if (last_page_edge != close_edge + 1)
+        mismatch($sformatf("SET_PAGE taken at edge %0d, not at the edge after the run closed at edge %0d",
+                           last_page_edge, close_edge));
+    endtask
+
+    // Inserts back to back from reset: every closed run must keep a merge target
+    task rotation_phase();
+      longint start;
+      int     runs;
+      open_phase("rotation");
+
+      // Eight runs, flush open
+      runs                 = 8;
+      start                = edge_number;
+      longest_request_wait = 0;
+      longest_beat_wait    = 0;
+      host.push_run(runs * RUN_ENTRIES);
+      wait_requests(runs * 1024 + 2000);
+      $display("rotation: %0d inserts taken by edge %0d, %0d edges from the first offer, longest wait %0d edges",
+               runs * RUN_ENTRIES, edge_number, edge_number - start, longest_request_wait);
+      drain();
+      if (model.records_sent != runs)
+        mismatch($sformatf("%0d records sent, %0d expected", model.records_sent, runs));
+
+      // Six runs with the flush held back for 4,000 edges
+      flush_mode = FLUSH_OFF;
+      start      = edge_number;
+      host.push_run(6 * RUN_ENTRIES);
+      while (edge_number < start + 4000)
+        @(posedge clk);
+      flush_mode           = FLUSH_ON;
+      longest_request_wait = 0;
+      wait_requests(6 * 1024 + 2000);
+      $display("rotation: flush released at edge %0d, inserts taken by edge %0d, longest wait after release %0d edges",
+               start + 4000, edge_number, longest_request_wait);
+      drain();
+      if (model.records_sent != runs + 6)
+        mismatch($sformatf("%0d records sent, %0d expected", model.records_sent, runs + 6));
+      $display("rotation: longest wait for a flush beat %0d edges", longest_beat_wait);
+    endtask
+
+    // Lookups offered every cycle for an entry of the second run after reset
+    task polling_lookup_phase();
+      logic [63:0] keys [2 * RUN_ENTRIES];
+      logic [63:0] key;
+      longint      start;
+      longint      limit;
+      int          hits_before;
+      bit          unique_key;
+      open_phase("polling lookup");
+
+      // Two runs; the polled key is in the second run only
+      for (int i = 0; i < 2 * RUN_ENTRIES; i++) begin
+        keys[i] = host.random_key();
+        host.push_insert(keys[i]);
+      end
+      key = keys[RUN_ENTRIES + 100];
+      unique_key = 1;
+      for (int i = 0; i < RUN_ENTRIES; i++)
+        if (keys[i] == key)
+          unique_key = 0;
+      if (!unique_key)
+        mismatch("bench misuse: polled key also in the first run");
+      wait_requests();
+
+      // The first run's merge, its record at one key slot in 17 edges, the swap and the latency
+      limit         = 1024 + 17 * RUN_ENTRIES + 64;
+      start         = edge_number;
+      hits_before   = hits_seen;
+      check_spacing = 1;
+      while (hits_seen == hits_before && edge_number < start + limit) begin
+        if (host.request_queue.size() == 0)
+          host.push_lookup(key);
+        @(posedge clk);
+      end
+      host.request_queue.delete();
+      if (hits_seen == hits_before)
+        mismatch($sformatf("liveness: polled key of run 1 not found in %0d edges from edge %0d, %0d lookups checked, %0d records sent, record 0 %s, last beat at edge %0d",
+                           limit, start, results_checked, model.records_sent,
+                           model.record_open ? $sformatf("at beat %0d", model.beat) : "not shown", last_beat_edge));
+      else
+        $display("polling lookup: hit by edge %0d, %0d edges after the first poll; record 0 done at edge %0d",
+                 edge_number, edge_number - start, record_done_edge);
+      if (model.records_sent == 0)
+        mismatch($sformatf("liveness: record 0 not complete by edge %0d while polling", edge_number));
+      wait_requests();
+      wait_results();
+      check_spacing = 0;
+    endtask
   endclass
 
   // ========================================================================
@@ -1525,8 +1860,15 @@ module abelia_fim_tb;
     judging                = 0;
     resets_applied         = 0;
     last_lookup_edge       = 0;
+    previous_lookup_edge   = 0;
+    last_lookup_record     = -1;
+    previous_lookup_record = -1;
     last_insert_edge       = 0;
-    exact_spacing          = 0;
+    check_spacing          = 0;
+    flush_reading          = READ_UNKNOWN;
+    flush_high_edges       = 0;
+    flush_low_edges        = 0;
+    phase_name             = "";
     flush_pending          = 0;
     orphan_reported        = 0;
     flush_mode             = FLUSH_ON;
@@ -1538,12 +1880,23 @@ module abelia_fim_tb;
     close_edge             = 0;
     record_open_edge       = 0;
     record_done_edge       = 0;
+    last_page_edge         = 0;
+    last_beat_edge         = 0;
+    request_limit          = 0;
+    beat_limit             = 0;
+    request_wait           = 0;
+    beat_wait              = 0;
+    longest_request_wait   = 0;
+    longest_beat_wait      = 0;
     dropped_requests       = 0;
     results_checked        = 0;
     beats_checked          = 0;
     hits_seen              = 0;
     release_checks         = 0;
     spacing_checks         = 0;
+    spacing_holds          = 0;
+    spacing_idle           = 0;
+    spacing_errors         = 0;
     idle_checks            = 0;
     either_lookups         = 0;
     workload_first_arrival = 0;

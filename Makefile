@@ -2,8 +2,9 @@
 # Makefile  Build flow of the Abelia-FIM slice
 # ==========================================================================
 # A stage reruns when the hash of its inputs differs from its stamp, so
-# dates never decide. make synth, make floorplan and make place each keep
-# the ORFS databases of their steps in build/flow/results/asap7/abelia_fim/base.
+# dates never decide. Each stage target (synth, floorplan, place, cts,
+# route, final) keeps the ORFS databases of its steps in
+# build/flow/results/asap7/abelia_fim/base.
 
 SHELL       := /usr/bin/env bash
 .SHELLFLAGS := -euo pipefail -c
@@ -28,7 +29,7 @@ ORFS = env OMP_NUM_THREADS=$(NUM_CORES) $(MAKE) --no-print-directory -C $(FLOW_H
        NUM_CORES=$(NUM_CORES) LEVELS=$(LEVELS)
 
 # Settings of one stage: the Common block and that stage's block of config.mk
-settings = awk '/^\# (Common|Synthesis|Floorplan|Placement|Finishing)$$/ {keep = ($$2 == "Common" || $$2 == "$(1)")} keep' flow/config.mk
+settings = awk '/^\# (Common|Synthesis|Floorplan|Placement|Clock|Routing|Finishing)( tree)?$$/ {keep = ($$2 == "Common" || $$2 == "$(1)")} keep' flow/config.mk
 
 # Run the recipe when the hash of the inputs differs from the stamp, or the
 # stage's database is missing.
@@ -50,11 +51,15 @@ define hashed
 endef
 
 RTL         := $(shell sed -n '/"files"/,/]/p' design.json | grep -o 'rtl/[A-Za-z0-9_]*\.sv')
-SYNTH_IN    := design.json $(RTL) constraints/func.sdc $(PLATFORM).inputs
+SYNTH_IN    := $(RTL) constraints/func.sdc $(PLATFORM).inputs
 FLOORPLAN_IN = $(STAMPS)/synth flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_IN     = $(STAMPS)/floorplan flow/pins.tcl flow/scan_stitch.tcl flow/supply_connect.tcl
+CTS_IN       = $(STAMPS)/place flow/cts_prepare.tcl flow/cts_repair.tcl flow/stage_report.tcl constraints/func.sdc
+ROUTE_IN     = $(STAMPS)/cts flow/global_route.tcl flow/grt_report.tcl flow/stage_report.tcl flow/filler.tcl
+FINAL_IN     = $(STAMPS)/route flow/layer_rc.tcl flow/final_timing.tcl flow/stage_report.tcl
 
-.PHONY: all platform synth floorplan place cell_counts check_withdrawn check_floorplan check_cases early clean_flow
+.PHONY: all platform synth floorplan place cts route final views cell_counts check_withdrawn check_floorplan check_cases \
+        check_vt check_ir_sources scan_shift early signoff clean_flow
 
 all: place
 
@@ -97,6 +102,42 @@ place: floorplan
 	$(call hashed,place,$(PLACE_IN),Placement,$(DONT_USE),3_place.odb,do-place)
 
 # ==========================================================================
+# Clock tree
+# ==========================================================================
+cts: place
+	$(call hashed,cts,$(CTS_IN),Clock,$(DONT_USE),4_cts.odb,do-cts)
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+route: cts
+	$(call hashed,route,$(ROUTE_IN),Routing,$(DONT_USE),5_route.odb,do-route)
+
+# ==========================================================================
+# Fill, final report and GDS
+# ==========================================================================
+final: route
+	$(call hashed,final,$(FINAL_IN),Finishing,$(DONT_USE),6_final.gds,do-finish do-gds)
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+# One session a corner for the timing models, then abstract and netlist
+VIEWS := $(CURDIR)/build/views
+
+views: final
+	@mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	    $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=$$corner VIEWS_DIR=$(VIEWS) VIEWS_PART=model \
+	        RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner run >/dev/null; \
+	    test -s $(VIEWS)/abelia_fim_$$corner.lib; \
+	done
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" VIEWS_DIR=$(VIEWS) VIEWS_PART=abstract \
+	    RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_abstract run >/dev/null
+	for suffix in gds spef sdc; do cp $(RESULTS)/6_final.$$suffix $(VIEWS)/abelia_fim.$$suffix; done
+	ls -l $(VIEWS)
+
+# ==========================================================================
 # Checks
 # ==========================================================================
 check_withdrawn:
@@ -105,6 +146,24 @@ check_withdrawn:
 check_floorplan:
 	openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
+# SLVT share of the final cells
+check_vt:
+	openroad -exit -no_splash scripts/check_vt.tcl
+
+# Feed points in the sign-off configuration match the built grid
+check_ir_sources:
+	IR_SOURCES_ODB=$(RESULTS)/2_floorplan.odb IR_SOURCES_OUT=$(WORK)/ir_sources.toml \
+	    openroad -exit -no_splash scripts/ir_sources.tcl
+	@while read -r line; do \
+	    grep -qxF "$$line" signoff/abelia_fim.toml || { echo "check_ir_sources: not in signoff/abelia_fim.toml: $$line"; exit 1; }; \
+	done <$(WORK)/ir_sources.toml
+	@echo "check_ir_sources: PASS"
+
+# Gate-level shift through every scan chain
+SCAN_ODB ?= $(RESULTS)/6_final.odb
+scan_shift:
+	scripts/scan_shift.sh $(SCAN_ODB)
+
 # Each check must fail on its bad input
 check_cases:
 	@if WITHDRAWN_FILES=tests/cases/withdrawn_netlist.v openroad -exit -no_splash scripts/check_withdrawn.tcl; then \
@@ -112,7 +171,30 @@ check_cases:
 	openroad -exit -no_splash tests/cases/rotated_macro.tcl
 	@if FLOORPLAN_PLACED=$(WORK)/tests/rotated_macro.odb openroad -exit -no_splash scripts/check_floorplan.tcl; then \
 	    echo "check_floorplan passed a rotated macro"; exit 1; fi
-	@echo "check_cases: both checks failed on their bad inputs"
+	openroad -exit -no_splash tests/cases/broken_chain.tcl
+	@if scripts/scan_shift.sh build/tests/broken_chain.odb | tee build/tests/broken_chain.log; then \
+	    echo "scan_shift passed a broken chain"; exit 1; fi
+	@grep -q '^SCAN chain .*FAIL$$' build/tests/broken_chain.log || { echo "scan_shift failed with no chain failing"; exit 1; }
+	openroad -exit -no_splash tests/cases/slvt_heavy.tcl
+	@if VT_ODB=build/tests/slvt_heavy.odb openroad -exit -no_splash scripts/check_vt.tcl; then \
+	    echo "check_vt passed a third of the cells in SLVT"; exit 1; fi
+	@echo "check_cases: all four checks failed on their bad inputs"
+
+# ==========================================================================
+# Sign-off
+# ==========================================================================
+# Everything from a clean checkout to GDS and views, the project's own
+# checks, then the whole sign-off run. Every step runs; any failure fails.
+SIGNOFF_OUT := build/signoff/abelia_fim
+
+signoff: views
+	@rm -f $(WORK)/signoff_failed
+	for step in check_withdrawn check_floorplan check_vt check_ir_sources scan_shift; do \
+	    $(MAKE) --no-print-directory $$step || echo $$step >>$(WORK)/signoff_failed; \
+	done
+	scripts/xcheck.sh || echo xcheck >>$(WORK)/signoff_failed
+	signoff run signoff/abelia_fim.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) || echo signoff >>$(WORK)/signoff_failed
+	@if [[ -s $(WORK)/signoff_failed ]]; then echo "make signoff: failed: $$(tr '\n' ' ' <$(WORK)/signoff_failed)"; exit 1; fi
 
 early:
 	signoff run signoff/abelia_fim.toml --early $(RESULTS)/3_place.odb --out $(WORK)/early

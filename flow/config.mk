@@ -88,6 +88,36 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/supply_connect.tcl
 
 # ==========================================================================
+# Clock tree
+# ==========================================================================
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_prepare.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# SDC_FILE is unset in the clock-tree stage
+export FUNCTIONAL_SDC = $(PROJECT_DIR)/constraints/func.sdc
+
+# LVT tree, BUFx12f at the root. With the tree's points kept off the
+# macros, the east port registers hung 80 um from their branch and came
+# 70 ps after the rest, so the points may land on a macro and are legalized.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -no_obstruction_aware \
+                  -root_buf BUFx12f_ASAP7_75t_L \
+                  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+
+# Repair margins in ps, also used after global routing
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN  = 10
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_report.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/flow/filler.tcl
+
+# ==========================================================================
 # Finishing
 # ==========================================================================
-export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL  = $(PROJECT_DIR)/flow/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_timing.tcl

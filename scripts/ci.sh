@@ -1,6 +1,6 @@
 #!/bin/bash
 # ==========================================================================
-# ci.sh  Landing checks: function, four-state, flow to placement
+# ci.sh  Landing checks: function, four-state, flow to placement, scan
 # ==========================================================================
 # Every step runs, and the script fails if any step fails. The function
 # group and the flow run side by side, 4 and 8 threads.
@@ -46,6 +46,8 @@ step floorplan make --no-print-directory check_floorplan NUM_CORES=8
 step early     signoff run signoff/abelia_fim.toml --early \
   build/flow/results/asap7/abelia_fim/base/3_place.odb --out "$out/signoff-early" -j 8
 step xcheck    scripts/xcheck.sh
+step scan      make --no-print-directory scan_shift SCAN_ODB=build/flow/results/asap7/abelia_fim/base/3_place.odb
+step vt        make --no-print-directory check_vt VT_ODB=build/flow/results/asap7/abelia_fim/base/3_place.odb
 
 # Function group result
 start=$SECONDS

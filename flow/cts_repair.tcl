@@ -74,6 +74,37 @@ source $::env(FUNCTIONAL_SDC)
 estimate_parasitics -placement
 
 # ==========================================================================
+# Clock pin slew
+# ==========================================================================
+# Sign-off holds clock pins to 60 ps at the typical corner. The last level
+# of a gated subtree drives its registers straight from a BUFx8, and a long
+# one reached 73 ps at slow and 60.5 ps at typical. Such drivers are
+# upsized while any of their clock pins is over 60 ps at slow.
+set clock_slew_limit 60
+set upsized 0
+foreach inst [$block getInsts] {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set slew [get_property [get_pins [$inst getName]/CLK] slew_max_rise]
+    if {$slew <= $clock_slew_limit} {
+        continue
+    }
+    set driver ""
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver ne "" && [[$driver getMaster] getName] eq "BUFx8_ASAP7_75t_L"} {
+        replace_cell [$driver getName] BUFx12f_ASAP7_75t_L
+        incr upsized
+    }
+}
+estimate_parasitics -placement
+puts "cts_repair: $upsized clock drivers upsized for clock pin slew"
+
+# ==========================================================================
 # Setup and hold repair, slow and fast corners together
 # ==========================================================================
 repair_timing_helper

@@ -32,7 +32,7 @@ proc chain_source {block port} {
     return $net
 }
 
-# Input pin of a scan output's path: the port buffer's input, or the port
+# Input pin of a scan output's path: the port buffer's input
 proc chain_sink {block port} {
     set bterm [$block findBTerm $port]
     set net   [$bterm getNet]
@@ -41,7 +41,22 @@ proc chain_sink {block port} {
             return [[$iterm getInst] findITerm A]
         }
     }
-    return $bterm
+
+    # The RTL ties the port low, so synthesis gave it no buffer. One is
+    # added inside the pin, its input on the tie net until the chain takes it.
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    regsub -all {[^A-Za-z0-9]+} $port _ name
+    set buffer [odb::dbInst_create $block $master "${name}buffer"]
+    set pin    [[lindex [$bterm getBPins] 0] getBBox]
+    set x      [expr {[[$block getCoreArea] xMax] - [$master getWidth] - 1000}]
+    $buffer setLocation $x [expr {max([[$block getCoreArea] yMin], [$pin yMin] - [$master getHeight] / 2)}]
+    $buffer setPlacementStatus PLACED
+    $bterm disconnect
+    set port_net [odb::dbNet_create $block "${name}net"]
+    $bterm connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm A] connect $net
+    return [$buffer findITerm A]
 }
 
 # Remove a tie cell that drives nothing any more

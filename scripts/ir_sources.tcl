@@ -6,11 +6,12 @@
 # (file written with the [power] sources lines).
 #
 # Each rail is fed on a 50 um grid that stands for the controller's bumps.
-# The VSS grid sits 25 um east of the VDD grid, and each point moves to
-# the centre line of the nearest M9 strap of its rail.
+# The columns of the two rails alternate 25 um apart and are centred on
+# the die as one pattern, so both rails get the same number of points.
+# Each point moves to the centre line of the nearest M9 strap of its rail.
 
 set pitch  50.0
-set offset {VDD 0.0 VSS 25.0}
+set offset {VDD 0 VSS 1}
 
 read_db $::env(IR_SOURCES_ODB)
 set block [ord::get_db_block]
@@ -45,15 +46,12 @@ foreach {name shift} $offset {
         utl::error FLW 61 "ir_sources: $name has no M9 strap"
     }
 
-    # Columns, centred on the die, then shifted
-    set columns [expr {int(floor($die_x / $pitch)) + 1}]
-    set column0 [expr {($die_x - ($columns - 1) * $pitch) / 2.0 + $shift}]
+    # Columns of both rails, 25 um apart and centred, every second one this rail's
+    set columns [expr {int(floor($die_x / ($pitch / 2))) + 1}]
+    set column0 [expr {($die_x - ($columns - 1) * $pitch / 2) / 2.0}]
     set points {}
-    for {set column 0} {$column < $columns} {incr column} {
-        set x [expr {$column0 + $column * $pitch}]
-        if {$x > $die_x} {
-            continue
-        }
+    for {set column $shift} {$column < $columns} {incr column 2} {
+        set x [expr {$column0 + $column * $pitch / 2}]
         set best {}
         foreach strap $straps {
             if {$best eq "" || abs([lindex $strap 0] - $x) < abs([lindex $best 0] - $x)} {

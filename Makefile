@@ -9,10 +9,11 @@
 SHELL       := /usr/bin/env bash
 .SHELLFLAGS := -euo pipefail -c
 
-FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
-LEVELS    ?= 4
-VARIANT   ?= base
+FLOW_HOME  ?= /opt/orfs/flow
+NUM_CORES  ?= 8
+LEVELS     ?= 4
+PYTHON_EXE ?= python3
+VARIANT    ?= base
 
 WORK        := $(CURDIR)/build/flow
 RESULTS     := $(WORK)/results/asap7/abelia_fim/$(VARIANT)
@@ -58,7 +59,7 @@ CTS_IN       = $(STAMPS)/place flow/cts_prepare.tcl flow/cts_repair.tcl flow/sta
 ROUTE_IN     = $(STAMPS)/cts flow/global_route.tcl flow/grt_report.tcl flow/stage_report.tcl flow/filler.tcl
 FINAL_IN     = $(STAMPS)/route flow/layer_rc.tcl flow/final_timing.tcl flow/stage_report.tcl
 
-.PHONY: all platform synth floorplan place cts route final views cell_counts check_withdrawn check_floorplan check_cases \
+.PHONY: all platform synth floorplan place cts route final views picture cell_counts check_withdrawn check_floorplan check_cases \
         check_vt check_ir_sources scan_shift early signoff clean_flow
 
 all: place
@@ -136,6 +137,10 @@ views: final
 	    RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_abstract run >/dev/null
 	for suffix in gds spef sdc; do cp $(RESULTS)/6_final.$$suffix $(VIEWS)/abelia_fim.$$suffix; done
 	ls -l $(VIEWS)
+
+# Picture of the routed block for the README
+picture: final
+	$(PYTHON_EXE) scripts/gds_picture.py $(RESULTS)/6_final.gds doc/layout_routed.png 900 720
 
 # ==========================================================================
 # Checks

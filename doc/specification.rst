@@ -334,8 +334,24 @@ follows from the synthesized cell area C as
 The plan's estimate of 7,000 um2 of cells gave a core near 186 um by
 149 um. The first synthesis at ``LEVELS`` = 4 gave about 4,400 um2 of
 cells, hence a core near 174 um by 139 um, which still holds a column of
-three macros (126 um) with rows above and below. The final figures stand in
-the README with the run that made them.
+three macros (126 um) with rows above and below.
+
+The RTL is frozen at commit 2ea2ba5. Its synthesis gives the cell and
+macro areas and the outline below, which are now fixed. After the freeze
+an RTL change needs a reason from a report, a review or a failing test,
+and its commit gives that reason.
+
+.. table:: Outline at RTL freeze
+
+   ============================ ==========================================
+   Quantity                     Value
+   ============================ ==========================================
+   synthesized cell area        4,705.4 um2 (38,663 cells)
+   macro area                   8,426.9 um2 (twelve ``fakeram_256x64``)
+   core                         176.20 um x 140.94 um, 24,834 um2
+   die                          181.60 um x 145.26 um, 26,379 um2
+   utilization at the outline   52.9%
+   ============================ ==========================================
 
 7.2 Columns and channels
 ------------------------
@@ -397,6 +413,19 @@ buffer and the probe key registers. The macros' clock pins are balanced
 with the register sinks, not on a separate macro tree, because the probe
 and merge loops run between macros and registers.
 
+The tree is one tree from ``clk``, built from LVT BUFx12f, BUFx12 and BUFx8
+with its wires estimated on M5. Its branch points may lie over a macro and
+are legalized next to it, because a tree kept off the macros reached the
+east port registers over an 80 um branch and clocked them 70 ps late. The
+macros' clock pins are taken off before the tree is built and each is then
+joined to the register leaf nearest to it. The tree builder delays the
+root of the ungated registers to match the clock gates' subtrees. A clock
+driver with a clock pin over 60 ps at the slow corner is upsized, which
+keeps every clock pin under the 60 ps that sign-off allows at the typical
+corner. The constraints are read again once the tree exists, so that port
+delays count from the built tree's mean arrival, and setup and hold are
+then repaired at both corners with a hold margin of 10 ps.
+
 The block is one flat level, so its sign-off timing is its flat timing.
 
 9. Reset
@@ -441,3 +470,11 @@ grid at points on the M9 straps 50 um apart, which stand for the
 controller's connections. A feed along the whole length of every strap
 would read under 1% at any mesh pitch and could not size the grid. Drop
 figures on the macros' abstract power model are estimates.
+
+The feed points of the two rails form one pattern of columns 25 um apart,
+VDD and VSS in turn, centred on the die, with rows 50 um apart. Each rail
+has twelve points, each on the centre line of its nearest strap. Most of
+the drop lies in the M8 and M9 straps next to each point, so the mesh has
+a 1.6 um strap of each rail every 5.4 um on both layers. With a strap
+every 10.8 um the two rails read 2.9% to 3.2% (run full 1 in the runs
+table, and a trial with the present feed points on its layout).

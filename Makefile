@@ -190,7 +190,8 @@ check_cases:
 # ==========================================================================
 # Everything from a clean checkout to GDS and views, the project's own
 # checks, then the whole sign-off run. Every step runs; any failure fails.
-SIGNOFF_OUT := build/signoff/abelia_fim
+SIGNOFF_OUT   := build/signoff/abelia_fim
+SIGNOFF_FLAGS ?=
 
 signoff: views
 	@rm -f $(WORK)/signoff_failed
@@ -198,7 +199,7 @@ signoff: views
 	    $(MAKE) --no-print-directory $$step || echo $$step >>$(WORK)/signoff_failed; \
 	done
 	scripts/xcheck.sh || echo xcheck >>$(WORK)/signoff_failed
-	signoff run signoff/abelia_fim.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) || echo signoff >>$(WORK)/signoff_failed
+	signoff run signoff/abelia_fim.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo signoff >>$(WORK)/signoff_failed
 	@if [[ -s $(WORK)/signoff_failed ]]; then echo "make signoff: failed: $$(tr '\n' ' ' <$(WORK)/signoff_failed)"; exit 1; fi
 
 early:

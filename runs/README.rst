@@ -8,7 +8,10 @@ Runs
 ====
 
 Each run that decided something has a row here and a record of its own.
-Figures are at the slow corner unless a column says otherwise.
+Figures are at the slow corner unless a column says otherwise. Hold is at
+the fast corner for the sign-off runs, and before the clock tree at slow
+for the placement run. ``signoff.csv`` holds the figures that
+``make signoff SIGNOFF_FLAGS=--record`` wrote in run full 2.
 
 .. table:: Runs
 
@@ -17,4 +20,7 @@ Figures are at the slow corner unless a column says otherwise.
    ============ ========== ============ ======= ========= ======== ========= ===== ============== ===========================
    levels trial 2a28939    synthesis    n/a     n/a       n/a      n/a       n/a   4,381 (cells)  levels_trial.rst
    place L4     9678f94    placement    +20.7   0         -12.3    n/a       n/a   4,679 (cells)  place_levels4.rst
+   cts trials   526f2ef    clock tree   n/a     n/a       n/a      n/a       n/a   n/a            cts_balance.rst
+   full 1       1ea2a0e    sign-off     +16.8   0         +4.2     0         0     5,849 (cells)  full_pass.rst
+   full 2       6099f3e    sign-off     +25.5   0         +2.8     0         0     5,859 (cells)  full_pass.rst
    ============ ========== ============ ======= ========= ======== ========= ===== ============== ===========================

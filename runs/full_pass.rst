@@ -70,8 +70,8 @@ The passing checks gave the figures below.
    ============================== ==========================================
    setup slack, func              +16.8 ps SS, +138.5 ps TT, +200.7 ps FF
    hold slack, func               +12.5 ps SS, +10.4 ps TT, +4.2 ps FF
-   setup slack, shift             +5,428.7 ps SS
-   hold slack, shift              +4.2 ps FF
+   setup slack, shift             +5,428.7 ps SS, +5,575.0 TT, +5,650.7 FF
+   hold slack, shift              +12.5 ps SS, +10.4 TT, +4.2 FF
    clock latency, skew            299 ps SS, 61 ps
    port register skew             15.1 ps
    router violations, DRC         0, 0 (57 of 285 windows)
@@ -122,7 +122,10 @@ The figures of both runs are compared below.
    verdict                        FAIL, 4 checks            PASS
    setup slack, func SS/TT/FF     +16.8 / +138.5 / +200.7   +25.5 / +150.5 / +208.5
    hold slack, func SS/TT/FF      +12.5 / +10.4 / +4.2      +23.2 / +10.9 / +2.8
-   setup slack, shift SS          +5,428.7 ps               +5,444.6 ps
+   setup slack, shift SS/TT/FF    +5,428.7 / +5,575.0 /     +5,444.6 / +5,587.2 /
+                                  +5,650.7                  +5,654.0
+   hold slack, shift SS/TT/FF     +12.5 / +10.4 / +4.2      +23.2 / +10.9 / +2.8
+   scan chains                    791 or 792 flops (8)      791 or 792 flops (8)
    clock latency SS, skew         299 ps, 61 ps             288 ps, 56 ps
    port register skew             15.1 ps (limit 50)        13.6 ps (limit 50)
    clock pin slew TT              60.47 ps (limit 60)       44.99 ps

@@ -127,7 +127,7 @@ final: route
 VIEWS := $(CURDIR)/build/views
 
 views: final
-	@mkdir -p $(VIEWS)
+	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	for corner in slow fast; do \
 	    $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=$$corner VIEWS_DIR=$(VIEWS) VIEWS_PART=model \
 	        RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner run >/dev/null; \
@@ -135,6 +135,7 @@ views: final
 	done
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" VIEWS_DIR=$(VIEWS) VIEWS_PART=abstract \
 	    RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_abstract run >/dev/null
+	test -s $(VIEWS)/abelia_fim.lef && test -s $(VIEWS)/abelia_fim.v
 	for suffix in gds spef sdc; do cp $(RESULTS)/6_final.$$suffix $(VIEWS)/abelia_fim.$$suffix; done
 	ls -l $(VIEWS)
 

@@ -85,6 +85,10 @@ The landing checks (``.ci/run``) passed on a clean clone of commit
 5d9ec15 in 11 min 37 s: flow 603 s, early sign-off 69 s, the function
 group (bench, coverage at 100% of lines and branches, mutants) alongside.
 
+The placed block of this run is drawn in ``doc/layout_placed.png`` by
+``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``: macros
+green, scan flip-flops orange, other cells blue, pins red.
+
 4. Not checked
 ==============
 

@@ -157,11 +157,12 @@ check_vt:
 	openroad -exit -no_splash scripts/check_vt.tcl
 
 # Feed points in the sign-off configuration match the built grid
+IR_SOURCES_TOML ?= signoff/abelia_fim.toml
 check_ir_sources:
 	IR_SOURCES_ODB=$(RESULTS)/2_floorplan.odb IR_SOURCES_OUT=$(WORK)/ir_sources.toml \
 	    openroad -exit -no_splash scripts/ir_sources.tcl
 	@while read -r line; do \
-	    grep -qxF "$$line" signoff/abelia_fim.toml || { echo "check_ir_sources: not in signoff/abelia_fim.toml: $$line"; exit 1; }; \
+	    grep -qxF "$$line" $(IR_SOURCES_TOML) || { echo "check_ir_sources: not in $(IR_SOURCES_TOML): $$line"; exit 1; }; \
 	done <$(WORK)/ir_sources.toml
 	@echo "check_ir_sources: PASS"
 
@@ -184,7 +185,9 @@ check_cases:
 	openroad -exit -no_splash tests/cases/slvt_heavy.tcl
 	@if VT_ODB=build/tests/slvt_heavy.odb openroad -exit -no_splash scripts/check_vt.tcl; then \
 	    echo "check_vt passed a third of the cells in SLVT"; exit 1; fi
-	@echo "check_cases: all four checks failed on their bad inputs"
+	@if $(MAKE) --no-print-directory check_ir_sources IR_SOURCES_TOML=tests/cases/stale_sources.toml; then \
+	    echo "check_ir_sources passed the feed points of an older grid"; exit 1; fi
+	@echo "check_cases: all five checks failed on their bad inputs"
 
 # ==========================================================================
 # Sign-off

@@ -139,7 +139,9 @@ The figures of both runs are compared below.
    ============================== ========================= =========================
 
 Times are in ps. DRC ran on 57 of the die's 285 windows of
-10 um, as sign-off draws them on a die of this size, and the markers of
+10 um, as sign-off draws them on a die of this size. Two further draws on
+the layout of run full 2, ``signoff run --only drc --seed 2`` and
+``--seed 3``, passed as well. The markers of
 the 14 rules that stock ASAP7 blocks also break are counted, not judged.
 Their count rose with the denser M8/M9 mesh. The kit has no antenna rules,
 and its LVS is a trace of the GDS's metal and vias to the cells' pins.

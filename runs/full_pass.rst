@@ -146,7 +146,18 @@ the 14 rules that stock ASAP7 blocks also break are counted, not judged.
 Their count rose with the denser M8/M9 mesh. The kit has no antenna rules,
 and its LVS is a trace of the GDS's metal and vias to the cells' pins.
 
-3. Unchecked
+3. Reproduction
+===============
+
+``make signoff`` on a clean clone of commit e227bc3, with an empty build
+folder and ``NUM_CORES`` = 8, rebuilt every stage and took 4,066 s. Its
+stage reports equal those of run full 2 (``6_final: slow setup WNS 24.9
+ps``, ``fast hold WNS 2.8 ps``, 45,605 cells), every project check passed,
+and sign-off ended ``SIGNOFF PASS abelia_fim: 28 passed``, with ``record``
+24 of 24 against ``runs/signoff.csv``. The lock check was not applicable
+there, since the clone had no locked limits beside it.
+
+4. Unchecked
 ============
 
 The fast-corner hold slack of +2.8 ps is the smallest margin of the block.

@@ -11,7 +11,7 @@
 # Each point moves to the centre line of the nearest M9 strap of its rail.
 
 set pitch  50.0
-set offset {VDD 0 VSS 1}
+set parity {VDD 0 VSS 1}
 
 read_db $::env(IR_SOURCES_ODB)
 set block [ord::get_db_block]
@@ -24,8 +24,12 @@ set die_y [expr {[$die dy] / double($dbu)}]
 set rows [expr {int(floor($die_y / $pitch)) + 1}]
 set row0 [expr {($die_y - ($rows - 1) * $pitch) / 2.0}]
 
+# Columns of both rails, 25 um apart and centred
+set columns [expr {int(floor($die_x / ($pitch / 2))) + 1}]
+set column0 [expr {($die_x - ($columns - 1) * $pitch / 2) / 2.0}]
+
 set lines {}
-foreach {name shift} $offset {
+foreach {name first} $parity {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         utl::error FLW 60 "ir_sources: no net $name"
@@ -46,11 +50,9 @@ foreach {name shift} $offset {
         utl::error FLW 61 "ir_sources: $name has no M9 strap"
     }
 
-    # Columns of both rails, 25 um apart and centred, every second one this rail's
-    set columns [expr {int(floor($die_x / ($pitch / 2))) + 1}]
-    set column0 [expr {($die_x - ($columns - 1) * $pitch / 2) / 2.0}]
+    # Every second column is this rail's
     set points {}
-    for {set column $shift} {$column < $columns} {incr column 2} {
+    for {set column $first} {$column < $columns} {incr column 2} {
         set x [expr {$column0 + $column * $pitch / 2}]
         set best {}
         foreach strap $straps {

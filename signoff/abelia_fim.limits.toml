@@ -72,3 +72,15 @@ max = 22
 figure = "lookup_latency_spread"
 value = "bench_lookup_latency_max - bench_lookup_latency_min"
 max = 0
+
+# Outline fixed at RTL freeze: 53% utilization at 1.25:1, die 181.60 x 145.26 um
+[[goal]]
+figure = "die_area_um2"
+min = 26370
+max = 26390
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.245
+max = 1.255

@@ -226,6 +226,15 @@ block and on ``req_valid`` and the opcode at the pins in the same cycle.
   every request waits in that time, lookups too.
 - Nothing else lowers ``req_ready``.
 
+A bank is freed by the end of a merge, which the ports do not show, or by
+the freeze swap (section 8.1), which follows the frozen run's last beat
+when a closed and sorted run is waiting to replace it. Suppose that
+``req_ready`` is low because no bank may open a new run, that a sorted run
+waits, and that the frozen run's last beat is taken at edge T. If no closed
+run waits for a merge target and no merge ends first, ``req_ready`` stays
+low through edge T + 14 and is high at edge T + 15, where a request held
+valid is taken.
+
 The block sustains one insert every 4 cycles together with one lookup
 every 12 cycles. Lookups offered faster than one in 12 are taken 8 and 9
 edges apart in turn while a page record is read, and 8 apart otherwise.

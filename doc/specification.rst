@@ -67,9 +67,11 @@ macro).
 
 A bank is a fingerprint macro and a payload macro at the same address.
 Entry i of a bank is at address i of both. The fingerprint macro holds
-entry bits [127:64] and the payload macro bits [63:0]. Every access of an
-entry reads or writes both slices in the same cycle, so the two-macro bank
-behaves exactly as one 256x128 memory did.
+entry bits [127:64] and the payload macro bits [63:0]. Fill writes and
+merge reads and writes take both slices of an entry in the same cycle, as
+one 256x128 memory would. Lookups and the flush read each slice in its own
+slots, and section 5.6 compares the latencies with those of a bank of one
+256x128 macro.
 
 3. Units
 ========
@@ -266,6 +268,57 @@ counter for one edge, so they never enter the decode from the pins. The
 flush waits for a key read from the freeze until it has read entry 255,
 except while four entries are buffered.
 
+5.6 Latency against a 256x128 bank
+-----------------------------------
+
+No lookup, merge or flush latency may grow over that of a bank of one
+256x128 macro, the shape that the memory release withdraws. The table below
+gives each latency in cycles between two port events. The two-macro values
+are measured by the workload run of the testbench, which prints them as the
+figures named. The one-macro values are derived from the same pipeline and
+slot schedule.
+
+.. table:: Latencies of a bank of two 256x64 macros and of one 256x128 macro
+
+   ========== ==================================================== ======== ======== ======================
+   Latency    From, to                                             Two      One      Figure
+                                                                   256x64   256x128
+   ========== ==================================================== ======== ======== ======================
+   lookup     lookup taken, ``result_valid`` driven high           14       14       ``lookup_latency_max``
+   merge      256th insert taken, first ``flush_valid`` sampled    823      823      ``merge_latency_max``
+              for its record
+   flush      first ``flush_valid`` of a record sampled, last      766      1,019    ``flush_latency_max``
+              beat taken
+   ========== ==================================================== ======== ======== ======================
+
+The merge is counted on a run closed after the workload's last lookup, and
+the flush on the records sent while lookups arrive one in 12 cycles with
+``flush_ready`` high. The merge count ends at the record's first beat,
+from which lookups search the new run (interface document, section 8.1).
+It holds the three merge passes, the swap and the first two reads of the
+record. The passes take a few edges more or fewer with the keys of the
+run, alike in both banks. The flush figure is the longest of those
+records.
+
+The lookup and the merge take the same edges in both banks. A probe reads
+the fingerprint, which one macro would return as half of a 128-bit word,
+and the payload read at A + 11 would read that macro at the same edge.
+Every merge read and write takes both slices in one cycle, as one 128-bit
+access would, and with no lookup in flight the first two reads of a record
+come one a cycle in either bank.
+
+The flush differs. Each beat waits for two fingerprint reads in the slots
+that the probes leave (section 5.1). A record is longest when its first
+beat follows the reads of entries 0 and 1 at once and the remaining 254
+reads find only those slots. With two macros the flush has 4 of every 12
+slots, so those reads take 63 periods of 12 cycles and then two reads that
+may wait out one lookup's probes, 766 cycles at most. With one macro the
+lookup's payload read at A + 11 takes one of those slots and leaves 3, so
+the same reads take 84 periods and then two reads that may wait out the
+probes and the payload read, 1,019 cycles at most. A record whose swap
+falls while lookups still probe the old frozen run gets more slots at its
+start and is shorter in either bank.
+
 6. Bank rotation
 ================
 
@@ -307,10 +360,13 @@ that example. The testbench fails a run in which an insert waits for more
 than three run periods (3,072 edges).
 
 A sealed run becomes frozen only after the frozen run's last beat has been
-taken on the flush port. The swap takes effect for lookups taken after it.
-The old frozen bank returns to free only after the last lookup taken before
-the swap has read its payload. When no bank is free, inserts stall at
-``req_ready``.
+taken on the flush port. If it is already waiting then, the swap happens at
+the next edge. The swap takes effect for lookups taken after it. The old
+frozen bank returns to free 11 edges after the swap, at the edge at which
+the last lookup taken before the swap registers its payload (A + 12 in
+section 4.1). It can be reserved for a new run at the next edge. The edge
+at which ``req_ready`` then rises is given in the interface document,
+section 7. When no bank is free, inserts stall at ``req_ready``.
 
 In the steady state the four banks are filling, merge source, merge target
 and frozen. A sealed run that waits for a stalled flush keeps a fifth role

@@ -4,10 +4,12 @@
 module abelia_fim_tb;
   import fim_model_pkg::*;
 
-  localparam longint FAR         = 64'sh3FFF_FFFF_FFFF_FFFF;
-  localparam int     RESET_EDGES = 4;
+  localparam longint FAR          = 64'sh3FFF_FFFF_FFFF_FFFF;
+  localparam int     RESET_EDGES  = 4;
   // Longest wait at req_ready with flush_ready high and no lookups, three run periods
-  localparam int     STALL_EDGES = 3072;
+  localparam int     STALL_EDGES  = 3072;
+  // From the last beat of a record to req_ready high, when the swap behind it frees a bank
+  localparam int     REOPEN_EDGES = 15;
 
   // ========================================================================
   // Ports and clock
@@ -129,6 +131,8 @@ module abelia_fim_tb;
   longint       close_edges [$];
   longint       record_open_edge;
   longint       record_done_edge;
+  longint       record_open_edges [$];
+  longint       record_done_edges [$];
   longint       last_page_edge;
   longint       last_beat_edge;
   logic [31:0]  record_pages [$];
@@ -668,8 +672,10 @@ module abelia_fim_tb;
           mismatch("flush beat changed before it was taken");
       end
       if (flush_seen) begin
-        if (!model.record_open)
+        if (!model.record_open) begin
           record_open_edge = n;
+          record_open_edges.push_back(n);
+        end
         text = model.valid_seen();
         if (text != "" && !orphan_reported) begin
           mismatch(text);
@@ -731,6 +737,7 @@ module abelia_fim_tb;
       if (model.records_sent != sent_before) begin
         record_done_edge = n;
         release_edge     = FAR;
+        record_done_edges.push_back(n);
         record_pages.push_back(flush_address);
       end
       if (text != "")
@@ -772,6 +779,8 @@ module abelia_fim_tb;
       model.reset();
       result_queue.delete();
       close_edges.delete();
+      record_open_edges.delete();
+      record_done_edges.delete();
       record_pages.delete();
       flush_pending   = 0;
       orphan_reported = 0;
@@ -909,11 +918,57 @@ module abelia_fim_tb;
       $display("FIGURE workload_lookups %0d", workload_lookups);
       $display("FIGURE lookup_latency_min %0d", latency_min);
       $display("FIGURE lookup_latency_max %0d", latency_max);
-    $display("FIGURE workload_from_ns %0.1f", edge_time(workload_first_arrival));
-    $display("FIGURE workload_to_ns %0.1f", edge_time(workload_last_accept));
+      $display("FIGURE workload_from_ns %0.1f", edge_time(workload_first_arrival));
+      $display("FIGURE workload_to_ns %0.1f", edge_time(workload_last_accept));
       if (workload_inserts != 2304 || workload_lookups != 768)
         mismatch($sformatf("workload took %0d inserts and %0d lookups", workload_inserts, workload_lookups));
+      drain();
+      workload_record_figures();
       finish_run();
+    endtask
+
+    // Merge and flush of the workload's runs, from the edges seen at the ports
+    task workload_record_figures();
+      int merges;
+      int merge_max;
+      int records;
+      int flush_min;
+      int flush_max;
+      int edges;
+
+      // Runs closed after the last lookup, so no probe delays the first reads of their record
+      merges    = 0;
+      merge_max = 0;
+      foreach (record_open_edges[k]) begin
+        if (k < close_edges.size() && close_edges[k] > last_lookup_edge) begin
+          edges = int'(record_open_edges[k] - close_edges[k]);
+          merges++;
+          if (edges > merge_max)
+            merge_max = edges;
+        end
+      end
+
+      // Records sent while the lookups ran at one in 12
+      records   = 0;
+      flush_min = 1 << 30;
+      flush_max = 0;
+      foreach (record_done_edges[k]) begin
+        if (record_open_edges[k] >= workload_first_arrival && record_done_edges[k] <= workload_last_accept) begin
+          edges = int'(record_done_edges[k] - record_open_edges[k]);
+          records++;
+          if (edges < flush_min)
+            flush_min = edges;
+          if (edges > flush_max)
+            flush_max = edges;
+        end
+      end
+
+      $display("FIGURE merge_latency_max %0d", merge_max);
+      $display("FIGURE flush_latency_max %0d", flush_max);
+      $display("workload: merge at most %0d edges over %0d runs closed after the last lookup, flush %0d to %0d edges over %0d records sent during the lookups",
+               merge_max, merges, flush_min, flush_max, records);
+      if (merges == 0 || records < 6)
+        mismatch($sformatf("bench misuse: %0d merges and %0d records measured, at least 1 and 6 expected", merges, records));
     endtask
 
     // Search ends: entries 0, 1, 254, 255 and fences 0 and 255
@@ -1079,7 +1134,8 @@ module abelia_fim_tb;
     endtask
 
     // Flush held back for thousands of cycles across three runs with their own pages, then freeze
-    // swaps timed against the end of a merge, then inserts back to back from reset
+    // swaps timed against the end of a merge, inserts back to back from reset, and the edge at
+    // which a bank freed by a swap takes the next insert
     task test_flush_stall();
       longint first_valid;
       longint close_to_valid;
@@ -1177,6 +1233,7 @@ module abelia_fim_tb;
       close_phase();
 
       rotation_phase();
+      bank_release_phase();
       finish_run();
     endtask
 
@@ -1791,6 +1848,46 @@ module abelia_fim_tb;
       if (model.records_sent != runs + 6)
         mismatch($sformatf("%0d records sent, %0d expected", model.records_sent, runs + 6));
       $display("rotation: longest wait for a flush beat %0d edges", longest_beat_wait);
+    endtask
+
+    // A record held at its last beat, the next run sealed and a third merging, so every bank is in
+    // use. The swap after the last beat frees the old frozen bank for the waiting insert.
+    task bank_release_phase();
+      longint merge_edges;
+      longint waiting_since;
+      longint taken_edge;
+      open_phase("bank release");
+      flush_mode   = FLUSH_HOLD;
+      release_edge = FAR;
+
+      // Runs 0 to 2, then run 3 waits for a bank
+      host.push_run(4 * RUN_ENTRIES);
+      wait_record_open(0);
+
+      // Released halfway through the merge of run 2, which follows that of run 1
+      merge_edges  = record_open_edge - close_edges[0];
+      release_edge = record_open_edge + merge_edges + merge_edges / 2;
+      while (edge_number < release_edge - 1)
+        @(posedge clk);
+      waiting_since = offered_since;
+      if (model.runs_closed != 3 || model.filling.size() != 0 || offered == null)
+        mismatch($sformatf("bench misuse: %0d runs closed, %0d entries filling and %0s insert waiting before the last beat, 3, 0 and one expected",
+                           model.runs_closed, model.filling.size(), (offered == null) ? "no" : "an"));
+
+      // Last beat at release_edge, first insert of run 3 exactly REOPEN_EDGES later
+      while (model.filling.size() == 0 && edge_number < release_edge + 4 * REOPEN_EDGES)
+        @(posedge clk);
+      if (model.filling.size() == 0) begin
+        mismatch($sformatf("insert waiting for a bank since edge %0d not taken by edge %0d, last beat of record 0 at edge %0d",
+                           waiting_since, edge_number, record_done_edge));
+      end else begin
+        taken_edge = last_insert_edge;
+        if (taken_edge != record_done_edge + REOPEN_EDGES)
+          mismatch($sformatf("insert waiting for a bank since edge %0d taken at edge %0d, expected %0d, %0d after the last beat of record 0",
+                             waiting_since, taken_edge, record_done_edge + REOPEN_EDGES, REOPEN_EDGES));
+        $display("bank release: last beat taken at edge %0d, insert waiting since edge %0d taken at edge %0d",
+                 record_done_edge, waiting_since, taken_edge);
+      end
     endtask
 
     // Lookups offered every cycle for an entry of the second run after reset

@@ -117,6 +117,14 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_report.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/flow/filler.tcl
 
 # ==========================================================================
+# ECO
+# ==========================================================================
+# Hold repair on extracted parasitics after detailed routing, in ps. The
+# hold margin covers the flat timing of four slices in the controller.
+export ECO_HOLD_MARGIN  = 15
+export ECO_SETUP_MARGIN = 20
+
+# ==========================================================================
 # Finishing
 # ==========================================================================
 export PRE_FINAL_REPORT_TCL  = $(PROJECT_DIR)/flow/layer_rc.tcl

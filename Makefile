@@ -63,7 +63,7 @@ ECO_IN       = $(STAMPS)/route flow/eco.tcl flow/global_route.tcl
 FINAL_IN     = $(STAMPS)/eco flow/layer_rc.tcl flow/final_timing.tcl flow/stage_report.tcl
 
 .PHONY: all platform synth floorplan place cts route eco final views picture cell_counts check_withdrawn check_floorplan check_cases \
-        check_vt check_ir_sources scan_shift early signoff clean_flow
+        check_vt check_ir_sources scan_shift check_views early signoff clean_flow
 
 all: place
 
@@ -192,6 +192,10 @@ SCAN_ODB ?= $(RESULTS)/6_final.odb
 scan_shift:
 	scripts/scan_shift.sh $(SCAN_ODB)
 
+# Hand-off views read back against the routed block
+check_views:
+	VIEWS_DIR=$(VIEWS) VIEWS_RESULTS=$(RESULTS) scripts/check_views.sh
+
 # Each check must fail on its bad input
 check_cases:
 	@if WITHDRAWN_FILES=tests/cases/withdrawn_netlist.v openroad -exit -no_splash scripts/check_withdrawn.tcl; then \
@@ -208,7 +212,11 @@ check_cases:
 	    echo "check_vt passed a third of the cells in SLVT"; exit 1; fi
 	@if $(MAKE) --no-print-directory check_ir_sources IR_SOURCES_TOML=tests/cases/stale_sources.toml; then \
 	    echo "check_ir_sources passed the feed points of an older grid"; exit 1; fi
-	@echo "check_cases: all five checks failed on their bad inputs"
+	openroad -exit -no_splash tests/cases/moved_arc.tcl
+	@if VIEWS_SLOW_LIB=build/tests/moved_arc_slow.lib scripts/check_views.sh | tee build/tests/moved_arc.log; then \
+	    echo "check_views passed a setup arc moved by 20 ps"; exit 1; fi
+	@grep -q '^check_views: FAIL slow req_data\[0\] setup rise' build/tests/moved_arc.log || { echo "check_views failed, but not on the moved arc"; exit 1; }
+	@echo "check_cases: all six checks failed on their bad inputs"
 
 # ==========================================================================
 # Sign-off
@@ -220,7 +228,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: views
 	@rm -f $(WORK)/signoff_failed
-	for step in check_withdrawn check_floorplan check_vt check_ir_sources scan_shift; do \
+	for step in check_withdrawn check_floorplan check_vt check_ir_sources scan_shift check_views; do \
 	    $(MAKE) --no-print-directory $$step || echo $$step >>$(WORK)/signoff_failed; \
 	done
 	scripts/xcheck.sh || echo xcheck >>$(WORK)/signoff_failed

@@ -6,8 +6,11 @@
 # model gets the slow clock-to-output, which hides hold at the top.
 # Environment: VIEWS_DIR (output folder), VIEWS_PART (model or abstract).
 
+# The final SDC would bring port drive and load back, so the database is
+# read without it
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db [file join $::env(RESULTS_DIR) 6_final.odb]
 
 set out $::env(VIEWS_DIR)
 file mkdir $out
@@ -18,16 +21,11 @@ if {$::env(VIEWS_PART) eq "abstract"} {
     exit
 }
 
-# Functional mode, clocks as built
+# Functional mode, clocks as built, parasitics after the constraints
 set corner $::env(CORNERS)
+set views_sdc $::env(FUNCTIONAL_SDC)
+source [file join [file dirname [info script]] views_sdc.tcl]
 read_spef [file join $::env(RESULTS_DIR) 6_final.spef]
-unset -nocomplain ::env(SCAN_ENABLE_FREE)
-set ::clock_tree_built 1
-source $::env(FUNCTIONAL_SDC)
-set_propagated_clock [all_clocks]
-
-# The clock port's driving cell would enter every arc of the model
-set_drive 0 [get_ports clk]
 
 write_timing_model -library_name abelia_fim_$corner -cell_name abelia_fim \
     [file join $out abelia_fim_$corner.lib]

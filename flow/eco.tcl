@@ -107,30 +107,33 @@ foreach inst $changed {
     }
 }
 
-# Reroute the touched nets only
-puts $report "rerouted nets: [dict size $touched]"
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+# New guides for the touched nets only
+puts $report "nets with new guides: [dict size $touched]"
 global_route -end_incremental
 close $report
 orfs_write_db [file join $::env(RESULTS_DIR) 5_4_eco_placed.odb]
 exit
 }
 
+# A detailed route that keeps the other nets' wires piled up over a million
+# violations in its first pass, so every net is routed again on its guides.
+# Only the touched nets got new guides.
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# Filler and decap ahead of routing, since decap cells obstruct M1
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
 set route_args {}
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 detailed_route -output_drc [file join $reports 5_4_eco_drc.rpt] -verbose 1 {*}$route_args
-
-# Filler and decap in the freed sites
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
 
 if {![design_is_routed]} {
     error "eco: nets left unrouted"

@@ -73,6 +73,27 @@ one 256x128 memory would. Lookups and the flush read each slice in its own
 slots, and section 5.6 compares the latencies with those of a bank of one
 256x128 macro.
 
+The requirements plan about 50,000 cells. Synthesis of the frozen RTL at
+each allowed ``LEVELS`` gives the corrected estimate below (run cell
+counts 2 in the runs table, ``make cell_counts`` at the slow corner). The
+cells exclude the macros, and the cell area is Yosys's Liberty area
+without them. Scan flops, the clock tree and repair buffers come on top,
+and the routed block at ``LEVELS`` = 4 has about 45,600 cells.
+
+.. table:: Synthesized size by LEVELS
+
+   ========== ======== ========== ===============
+   ``LEVELS`` Macros   Cells      Cell area
+   ========== ======== ========== ===============
+   2          10       36,945     4,485.1 um2
+   3          11       37,558     4,589.8 um2
+   4          12       38,663     4,705.4 um2
+   ========== ======== ========== ===============
+
+A summary level costs about 600 to 1,100 cells, which is its probe unit,
+its fence copy and its share of the lookup sequencer. No logic is added
+to reach the planned size.
+
 3. Units
 ========
 

@@ -69,8 +69,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set status [$inst getName] [$inst getPlacementStatus]
 }
 
-# Hold repair at both corners
+# Slew and hold repair at both corners. The reroute lengthens some nets,
+# so slew and capacitance keep a 15% margin.
 global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
 # Only new and resized cells move
@@ -144,6 +146,10 @@ if {$violations != 0} {
     error "eco: $violations router violations"
 }
 
+# Extraction orders the wires again and drops the router's min-area
+# patches, so the database is written first
+orfs_write_db [file join $::env(RESULTS_DIR) 5_4_eco.odb]
+
 # Figures after repair
 set spef [file join $::env(OBJECTS_DIR) 5_4_eco_after.spef]
 extract_for_corners $spef
@@ -151,5 +157,3 @@ slack_lines $report after
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap input_pins} -digits 1 > [file join $reports 5_4_eco_hold_after.rpt]
 close $report
-
-orfs_write_db [file join $::env(RESULTS_DIR) 5_4_eco.odb]

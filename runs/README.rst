@@ -11,7 +11,9 @@ Each run that decided something has a row here and a record of its own.
 Figures are at the slow corner unless a column says otherwise. Hold is at
 the fast corner for the sign-off runs, and before the clock tree at slow
 for the placement run. ``signoff.csv`` holds the figures that
-``make signoff SIGNOFF_FLAGS=--record`` wrote in run full 2.
+``make signoff SIGNOFF_FLAGS=--record`` wrote in run release 1.0. The
+eco trials ran the ECO stage of the commit named on the routed database
+of run full 2.
 
 .. table:: Runs
 
@@ -23,4 +25,8 @@ for the placement run. ``signoff.csv`` holds the figures that
    cts trials   526f2ef    clock tree   n/a     n/a       n/a      n/a       n/a   n/a            cts_balance.rst
    full 1       1ea2a0e    sign-off     +16.8   0         +4.2     0         0     5,849 (cells)  full_pass.rst
    full 2       6099f3e    sign-off     +25.5   0         +2.8     0         0     5,859 (cells)  full_pass.rst
+   cell counts  6aad14b    synthesis    n/a     n/a       n/a      n/a       n/a   4,705 (cells)  levels_trial.rst
+   eco trial 1  ca447fc    ECO route    n/a     n/a       n/a      n/a       n/a   n/a            eco_hold.rst
+   eco trial 2  263727c    sign-off     +20.6   0         +10.2    0         16042 6,015 (cells)  eco_hold.rst
+   release 1.0  f06c5ca    sign-off     +19.9   0         +10.4    0         0     6,025 (cells)  release.rst
    ============ ========== ============ ======= ========= ======== ========= ===== ============== ===========================

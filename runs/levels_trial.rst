@@ -33,3 +33,23 @@ The shortfall of about 13,000 cells is not padded. The plan's estimate of
 
 With ``LEVELS`` = 4 the fourth summary macro goes on top of column F0, as
 the plan's floorplan section provides.
+
+Trial synthesis of the frozen RTL
+=================================
+
+``make cell_counts`` was run again on commit 6aad14b, whose RTL is the
+frozen RTL of commit 2ea2ba5 (run cell counts in the runs table). Cells
+exclude the macros, and the cell area is Yosys's Liberty area less the
+macros' 688.0 um2 each.
+
+.. table:: Trial synthesis of the frozen RTL
+
+   ======== ======== ======== ================ =============
+   LEVELS   Macros   Cells    Area with macros Cell area
+   ======== ======== ======== ================ =============
+   2        10       36,945   11,364.8 um2     4,485.1 um2
+   3        11       37,558   12,157.5 um2     4,589.8 um2
+   4        12       38,663   12,961.1 um2     4,705.4 um2
+   ======== ======== ======== ================ =============
+
+The specification states these counts as the corrected size estimate.

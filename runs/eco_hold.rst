@@ -1,0 +1,130 @@
+..
+   ==========================================================================
+   eco_hold.rst  Hold repair on the routed block by an ECO stage
+   ==========================================================================
+
+============================================
+Run record: hold repair after detailed route
+============================================
+
+Run full 2 signed off with hold at FF of +2.8 ps, on the probe registers'
+paths to the SRAM address pins and on scan paths. The flow repaired hold
+with a 10 ps margin after the clock tree and after global routing, on
+estimated parasitics, and the extracted wires took about 7 ps of that
+margin. The ECO stage (``make eco``, ``flow/eco.tcl``) now repairs hold on
+the routed database with extracted parasitics, before the final report
+and the GDS. Its goal was hold of at least +10 ps at every corner in both
+modes, with setup at SS of at least +20 ps.
+
+The stage runs in two ORFS sessions. The first reads ``5_route.odb``,
+extracts it with the platform's OpenRCX rules and reads the SPEF at the
+slow and fast corners. It repairs slew and capacitance with a 15% margin,
+then hold with a 15 ps margin while keeping 20 ps of setup, legalizes the
+new and resized cells with every other cell locked, and gives the touched
+nets new global routes. The second places filler and decap, routes, and
+writes ``5_4_eco.odb``, which the final stage takes in place of the fill
+step's copy of ``5_route.odb``.
+
+1. Trials on the database of run full 2
+=======================================
+
+Three trials ran the stage on run full 2's routed database (commit
+6aad14b's flow up to routing, ``NUM_CORES`` = 8 unless stated).
+
+Trial 1 destroyed the wires of the touched nets only and kept the rest.
+The repair found 2,212 endpoints under 15 ps at FF and none at SS, and
+added 2,139 BUFx2 cells (its summary line counts 1,519 hold buffers).
+Legalization moved only those cells, by 9.8 um at most. Detailed routing
+then diverged in its first pass:
+
+::
+
+   Completing 20% with 0 violations.
+   Completing 30% with 502127 violations.
+   Completing 60% with 789931 violations.
+   Completing 80% with 1080612 violations.
+
+It was stopped there. Trial 2 destroyed every signal wire and routed all
+nets on their guides, of which only the touched nets' were new. It
+converged like the route stage (12,032 violations after the first pass, 0
+after the eighth) in 42.5 minutes. The stage's own figures were hold
++10.2 ps at FF and setup +13.2 ps at SS, on ``flush_ready`` against the
+flow's stale reference register. Sign-off of that layout read setup
++20.6 ps and hold +10.2 ps, but failed four checks:
+
+::
+
+   FAIL  routing      5 of 18 items passed
+           Min Area/M2 ... 20,821 router violations in all
+   FAIL  drc          2 of 7 items passed
+           fail rule/V1.M2.EN.2: 14958 of 'enclosure of V1 by M2 on one side : 5nm'
+   FAIL  lvs          6 of 7 items passed
+           fail gds/wires: 3 wires, vias or pins of the database are missing from the GDS
+   FAIL  electrical   9 of 13 items passed
+           fail slew/func/FF: 10 pins over; worst g_bank[3].u_bank_probe.last_key[59]$_DFFE_PP_/SE 0.3279 ns (at most 0.32)
+
+The routing, DRC and LVS misses had one cause. The stage wrote its
+database after extracting it for its report, and ``extract_parasitics``
+orders the wires again and drops the router's min-area patches. A check
+on ``5_route.odb`` counted 72,490 patch rectangles before extraction and
+none after. Without them M2 broke the minimum area and V1 lost its
+enclosure, and three reordered wires ended in stubs of 3 nm that the GDS
+writer does not draw. The stage now writes the database before it
+extracts. The slew miss was on the ``scan_en`` branch of bank 3's probe
+registers, which read 294.6 ps in run full 2 and 327.9 ps after the new
+route, against 320 ps. The stage now repairs slew and capacitance with a
+15% margin before hold.
+
+Trial 1's divergence may have had the same cause, since its kept wires
+had also been through extraction. Trial 3 tried that with the stage as
+it now stands, except that the extraction ran in a session of its own, so
+the routed wires stayed as the route stage wrote them, and only the
+touched nets' wires were destroyed (2,237 cells added, 4,407 nets). The
+router now converged from 2,560 violations after its first pass to 409 in
+the third, at 4 threads, and then stopped:
+
+::
+
+   [ERROR DRT-1231] Pin g_bank\[3\].u_bank_probe.last_key\[26\]$_DFFE_PP_/SE does not have access point
+
+That pin is on the ``scan_en`` branch of bank 3, next to the slew repair.
+A retry that also destroys the wires of such nets was not run, so the
+stage still routes every net.
+
+2. Release 1.0
+==============
+
+The stage as committed in f06c5ca ran in the clean build of release 1.0
+(``runs/release.rst``). It took 3,089 s at 8 threads, of which the route
+took about 40 minutes and went from 11,990 violations after the first
+pass to 0 after the eighth.
+
+.. table:: Slack before and after the ECO stage, sign-off figures
+
+   ======================== ====================== ======================
+   Figure                   Run full 2 (no ECO)    Release 1.0
+   ======================== ====================== ======================
+   hold, func SS/TT/FF      +23.2 / +10.9 / +2.8   +29.1 / +17.5 / +10.4
+   hold, shift SS/TT/FF     +23.2 / +10.9 / +2.8   +29.1 / +20.0 / +12.1
+   setup, func SS           +25.5                  +19.9
+   max slew, FF             294.6 ps               255.3 ps
+   cells, cell area         45,605, 5,859.0 um2    47,842, 6,024.5 um2
+   router, DRC violations   0, 0                   0, 0
+   ======================== ====================== ======================
+
+Hold has at least +10 ps at every corner in both modes, and every check
+of sign-off passes. Setup at SS is 0.1 ps short of the +20 ps aimed at,
+on a merge lane's gate-enable path whose new wires cost 5.6 ps. The
+outline, the chains (791 or 792 flops) and the pin sides are unchanged,
+and ``check_floorplan`` and ``scan_shift`` passed on the final database.
+
+3. Open
+=======
+
+- The stage routes every net again. Only the touched nets need it, and
+  trial 3 shows that the router keeps the other wires once extraction no
+  longer touches them, but it needs a retry for pins that lose their
+  access point.
+- Setup at SS is +19.9 ps against the +20 ps aimed at. A route that
+  keeps the untouched wires would keep run full 2's +25.5 ps on that
+  path.

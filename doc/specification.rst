@@ -75,10 +75,10 @@ slots, and section 5.6 compares the latencies with those of a bank of one
 
 The requirements plan about 50,000 cells. Synthesis of the frozen RTL at
 each allowed ``LEVELS`` gives the corrected estimate below (run cell
-counts 2 in the runs table, ``make cell_counts`` at the slow corner). The
+counts in the runs table, ``make cell_counts`` at the slow corner). The
 cells exclude the macros, and the cell area is Yosys's Liberty area
 without them. Scan flops, the clock tree and repair buffers come on top,
-and the routed block at ``LEVELS`` = 4 has about 45,600 cells.
+and the routed block of release 1.0 has 47,842 cells.
 
 .. table:: Synthesized size by LEVELS
 
@@ -501,7 +501,11 @@ driver with a clock pin over 60 ps at the slow corner is upsized, which
 keeps every clock pin under the 60 ps that sign-off allows at the typical
 corner. The constraints are read again once the tree exists, so that port
 delays count from the built tree's mean arrival, and setup and hold are
-then repaired at both corners with a hold margin of 10 ps.
+then repaired at both corners with a hold margin of 10 ps. After detailed
+routing an ECO stage repairs slew, with a 15% margin, and hold, with a
+15 ps margin, on extracted parasitics at both corners, and routes the
+block again. The margin covers the few ps that hold loses when four
+slices are timed flat in the controller.
 
 The block is one flat level, so its sign-off timing is its flat timing.
 

@@ -1,0 +1,233 @@
+..
+   ==========================================================================
+   integration.rst  Placing the Abelia-FIM slice in the controller
+   ==========================================================================
+
+=============================
+Abelia-FIM integration notes
+=============================
+
+The Abelia-FIM slice is a routed hard block of 181.60 um by 145.26 um in
+ASAP7, closed at 1.0 GHz at SS (0.63 V, 100 C). The controller places four
+of them, each owning a quarter of the fingerprint space, and times them
+flat or from the views below. Figures name their run in the runs table of
+the repository. Unless a sentence says otherwise they come from run
+release 1.0, the release of the block.
+
+1. Views
+========
+
+``make views`` writes the hand-off views into ``build/views`` from the
+final database. The LEF and the two Liberty views are also kept in the
+repository under ``views/``, and sign-off holds them equal to the ones
+just built.
+
+.. table:: Views
+
+   ========================= ===================================================
+   File                      Contents
+   ========================= ===================================================
+   ``abelia_fim.gds``        layout, with the macros' and cells' layouts merged
+   ``abelia_fim.lef``        abstract, pins on M4 and M6, supplies on M9
+   ``abelia_fim_slow.lib``   timing model at SS, 0.63 V, 100 C
+   ``abelia_fim_fast.lib``   timing model at FF, 0.77 V, 0 C
+   ``abelia_fim.v``          netlist without tap, filler and decap cells
+   ``abelia_fim.spef``       parasitics of the final layout
+   ``abelia_fim.sdc``        constraints of the final database
+   ========================= ===================================================
+
+Each timing model is written by OpenSTA's ``write_timing_model`` in a
+session that holds its corner alone, because with both corners loaded the
+fast model takes the slow clock-to-output and hides hold misses at the
+top. The session reads the final database and SPEF and the functional
+constraints with propagated clocks, but without the SDC's driving cells
+and loads, since a driving cell on ``clk`` would be counted into every
+arc and an output load into every clock-to-output delay. The top brings
+its own drivers and loads.
+
+The models leave three things to the top, which times the slices flat or
+adds margin for them.
+
+- ``write_timing_model`` takes the derates off, so the arcs carry no
+  on-chip variation. Against the block's derated timing the slow model's
+  setup and hold arcs are 18 to 36 ps optimistic and the fast model's 11
+  to 22 ps (run full 2).
+- Each output has one clock-to-output arc, the late one. The block's
+  early arrival is up to 35.3 ps earlier at SS and 20.8 ps at
+  FF (release 1.0), so hold at the receiving register must be checked flat or
+  with that margin.
+- The supplies ``VDD`` and ``VSS`` appear in the Liberty views as plain
+  input pins.
+
+``make check_views`` reads the views back. It holds the LEF's size to the
+die and its pins (names, layers and edges) to the routed database and to
+the netlist's ports. It reads each Liberty view with its corner alone and
+holds its pins to the ports and each port's setup, hold and
+clock-to-output arcs to the routed block's own timing at that corner,
+under the same constraints, within 0.01 ps. The tolerance is that small
+because ``write_timing_model`` takes every arc from that same timing: a
+setup or hold arc is the block's figure printed to five decimals, and a
+clock-to-output table is read at the pin's own capacitance, where it
+gives the block's delay. What remains is OpenSTA's single-precision time
+(about 1e-4 ps) and the printed pin capacitance times the table's slope
+(under 1e-3 ps). The check therefore assumes the views and the check run
+on the same OpenSTA. It fails on a view that is missing, empty or
+unparsed, and ``make check_cases`` shows it failing on a slow view with
+one arc moved by 20 ps.
+
+The views need the kit's ``fakeram_256x64`` only. The flow reads a
+run-time copy of the ASAP7 platform that ``flow/setup_memory.sh`` writes
+into ``build/platform``. The script copies the platform, deletes the
+views of the withdrawn ``fakeram_256x128`` and every line that names it in
+the platform's lists, and leaves everything else as installed. It stops
+with an error when the copy differs from the kit in anything else, or when
+the withdrawn name is still found in it, and it rebuilds the copy when the
+kit's or its own contents change.
+
+2. Pins
+=======
+
+Every signal pin is on the west or east edge, on M4 or M6. The table
+gives each pin group with the budget that it was closed against. Budgets
+are the time left to the controller in a 1,000 ps cycle, counted from the
+mean clock arrival at the block's registers (section 3).
+
+.. table:: Pins
+
+   ==================== ===== ====== ========= ====================== =====================
+   Pins                 Dir   Edge   Layers    Position (um)          Budget
+   ==================== ===== ====== ========= ====================== =====================
+   ``clk``              in    west   M4        y 125.18               clock, section 3
+   ``rst_n``            in    west   M4        y 81.98                input, 400 ps outside
+   ``scan_en``          in    west   M4        y 82.08                held low in ``func``
+   ``req_valid``        in    west   M4        y 69.02                input, 400 ps outside
+   ``req_data[255:0]``  in    west   M4        y 67.68 to 144.41      input, 400 ps outside
+   ``req_ready``        out   west   M4        y 81.89                output, 400 ps outside
+   ``scan_in[7:0]``     in    west   M4        y 10.85 to 137.98      shift mode only
+   ``result_valid``     out   east   M4        y 77.76                output, 450 ps outside
+   ``result_data``      out   east   M4, M6    y 63.87 to 79.51       output, 450 ps outside
+   ``flush_valid``      out   east   M6        y 63.74                output, 450 ps outside
+   ``flush_ready``      in    east   M6        y 63.62                input, 450 ps outside
+   ``flush_last``       out   east   M6        y 63.49                output, 450 ps outside
+   ``flush_data``       out   east   M4, M6    y 52.22 to 77.50       output, 450 ps outside
+   ``flush_address``    out   east   M4        y 58.37 to 61.37       output, 450 ps outside
+   ``scan_out[7:0]``    out   east   M4, M6    y 10.85 to 134.43      shift mode only
+   ``VDD``, ``VSS``     inout top    M9        straps, section 5      supply
+   ==================== ===== ====== ========= ====================== =====================
+
+An input budget of 400 ps means that the controller's register and wire
+may take 400 ps after the mean arrival, and the block closes the rest of
+the cycle. An output budget is the time left to the controller after the
+block's output is stable. Every output comes straight from a register
+through a buffer at the pin, and every input is buffered at the pin. The loads at sign-off were 4 fF on the west edge and 8 fF on the
+east edge, driven by BUFx4. In shift mode (10 ns) every scan port has
+4,000 ps outside the block.
+
+3. Clocking
+===========
+
+``clk`` enters on the west edge and drives one tree of LVT buffers to
+every register and macro. The tree's insertion delay at the registers,
+as the mean arrival from the pin, is given below.
+
+.. table:: Clock insertion delay
+
+   ======== ============= ======================== ======== ============
+   Corner   Mean arrival  Registers and macros     Skew     Run
+   ======== ============= ======================== ======== ============
+   SS       289 ps        242 to 344 ps            56 ps    release 1.0
+   FF       176 ps        148 to 212 ps            n/a      release 1.0
+   ======== ============= ======================== ======== ============
+
+The constraints count the port budgets from that mean arrival. They
+assume that the controller's registers on each port are clocked at the
+same time as the block's registers, so the controller's tree must reach
+the block's ``clk`` pin the insertion delay earlier than those registers,
+289 ps at SS and 176 ps at FF. A tree balanced to the pin instead clocks
+the block's registers that much late, which takes the same time from
+every output budget and gives it to the inputs. The port registers may
+sit up to 50 ps from the mean (14.5 ps in release 1.0).
+
+The Liberty views carry the insertion delay in two ways. Each input's
+setup and hold arc and each clock-to-output arc is timed from the
+``clk`` pin through the block's own tree, so a top that times with the
+views sees the ports as they are whatever its tree does. The ``clk`` pin
+also has ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (236
+and 308 ps at SS, 148 and 193 ps at FF, rising, without derating), from
+which a tree builder that reads them can balance the block's registers
+with the controller's. The views are written without a driving cell on
+``clk``, so the controller's own clock buffer adds its delay once, at the
+top.
+
+4. Reset and scan
+=================
+
+``rst_n`` is synchronous and active low. It must be sampled low at 4
+consecutive edges. During reset ``req_ready`` is low after the second
+edge at the latest, and ``result_valid`` and ``flush_valid`` are low after
+the third. After ``rst_n`` is first sampled high at edge f, ``req_ready``
+stays low through edge f + 3, so the first request is taken at f + 4 at
+the earliest. The memories keep their contents but are not used after reset
+(interface document, section 9).
+
+The block has full scan in eight chains from ``scan_in[7:0]`` to
+``scan_out[7:0]``. Chains 3 and 7 hold 792 flops and the others 791
+(release 1.0). The kit's SDFH scan flop has only an inverted output, so
+the chains of 791 flops invert and those of 792 do not.
+``scan_en`` must be held low in functional operation, where sign-off sets
+it by case analysis. In shift mode ``scan_en`` is high and ``clk`` runs at
+100 MHz. The memories are not on the chains.
+
+5. Power
+========
+
+The supply pins are the M9 straps of the block's mesh: VDD and VSS
+straps 1.6 um wide alternate every 2.7 um across the core, each rail
+every 5.4 um, and M8 straps of the same pitch run under them. The grid
+was signed off with feed points on the M9 straps 50 um apart, twelve per
+rail, which stand for the controller's connections. The points are listed
+under ``[power]`` in the sign-off configuration, and a controller grid
+that reaches the straps at that density or closer feeds the block as it
+was checked.
+
+The static drop limit of 3% of the supply on each rail is the block's own
+share, from the feed points to the cells. The drop in the controller's
+grid up to those points adds to it. The block read 1.64% on VDD and
+1.82% on VSS. Power at the activity of the bench's workload run is
+83.6 mW at TT, of which 70.1 mW is the twelve macros. The macro
+figure rests on the kit's abstract model at 3 mW each, one access a
+cycle, and is an estimate, as is the drop that it causes.
+
+6. Routing and placement
+========================
+
+Signals are routed on M1 to M7 inside the block. M8 and M9 hold the
+block's own mesh, which covers the whole die, so nothing of the
+controller may route over the block. The north and south edges carry no
+pins. The core is inset from the die edge by 2.70 um on the west and east
+and 2.16 um on the south and north, which keeps rows and macro pins on
+the tracks of the controller's grid when the block sits on it.
+
+The block may be placed in R0, MX, MY or R180. MY and R180 put the west
+pins on the east edge, which suits a slice on the other side of the
+controller's data path. The rotated orientations are not allowed, because
+M4 and M6 pins and the M8 and M9 straps would then lie across their
+layers' direction. The origin must sit on the controller's row and M9
+strap grid (0.54 um and 5.4 um), so that the cell rows and the mesh line
+up with the controller's.
+
+7. What was not checked
+=======================
+
+- The views have not been placed or timed in a real controller floorplan.
+  ``make check_views`` holds them to the block's own layout and timing
+  only.
+- Macro power, and the drop and power figures that include it, rest on
+  the abstract 3 mW model of ``fakeram_256x64``, which has a typical view
+  only. Macro timing is taken from that view with 10% derating at SS and
+  FF.
+- Flat timing of four slices in the controller reads hold a few ps worse
+  than on the block alone. The block keeps at least +10.4 ps of hold
+  at every corner for it (release 1.0), and no flat run of four slices
+  has been made.
+- DRC is sampled on the windows that sign-off draws, not on the whole die.

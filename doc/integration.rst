@@ -99,11 +99,11 @@ mean clock arrival at the block's registers (section 3).
    ==================== ===== ====== ========= ====================== =====================
    ``clk``              in    west   M4        y 125.18               clock, section 3
    ``rst_n``            in    west   M4        y 81.98                input, 400 ps outside
-   ``scan_en``          in    west   M4        y 82.08                held low in ``func``
+   ``scan_en``          in    west   M4        y 82.08                low in ``func``
    ``req_valid``        in    west   M4        y 69.02                input, 400 ps outside
    ``req_data[255:0]``  in    west   M4        y 67.68 to 144.41      input, 400 ps outside
    ``req_ready``        out   west   M4        y 81.89                output, 400 ps outside
-   ``scan_in[7:0]``     in    west   M4        y 10.85 to 137.98      shift mode only
+   ``scan_in[7:0]``     in    west   M4        y 10.85 to 137.98      input, 400 ps outside
    ``result_valid``     out   east   M4        y 77.76                output, 450 ps outside
    ``result_data``      out   east   M4, M6    y 63.87 to 79.51       output, 450 ps outside
    ``flush_valid``      out   east   M6        y 63.74                output, 450 ps outside
@@ -111,7 +111,7 @@ mean clock arrival at the block's registers (section 3).
    ``flush_last``       out   east   M6        y 63.49                output, 450 ps outside
    ``flush_data``       out   east   M4, M6    y 52.22 to 77.50       output, 450 ps outside
    ``flush_address``    out   east   M4        y 58.37 to 61.37       output, 450 ps outside
-   ``scan_out[7:0]``    out   east   M4, M6    y 10.85 to 134.43      shift mode only
+   ``scan_out[7:0]``    out   east   M4, M6    y 10.85 to 134.43      output, 450 ps outside
    ``VDD``, ``VSS``     inout top    M9        straps, section 5      supply
    ==================== ===== ====== ========= ====================== =====================
 
@@ -119,9 +119,10 @@ An input budget of 400 ps means that the controller's register and wire
 may take 400 ps after the mean arrival, and the block closes the rest of
 the cycle. An output budget is the time left to the controller after the
 block's output is stable. Every output comes straight from a register
-through a buffer at the pin, and every input is buffered at the pin. The loads at sign-off were 4 fF on the west edge and 8 fF on the
-east edge, driven by BUFx4. In shift mode (10 ns) every scan port has
-4,000 ps outside the block.
+through a buffer at the pin, and every input is buffered at the pin. The
+loads at sign-off were 4 fF on the west edge and 8 fF on the east edge,
+and every input was driven by a BUFx4. In shift mode (10 ns) every port
+has 4,000 ps outside the block, with ``scan_en`` held high.
 
 3. Clocking
 ===========
@@ -205,16 +206,16 @@ Signals are routed on M1 to M7 inside the block. M8 and M9 hold the
 block's own mesh, which covers the whole die, so nothing of the
 controller may route over the block. The north and south edges carry no
 pins. The core is inset from the die edge by 2.70 um on the west and east
-and 2.16 um on the south and north, which keeps rows and macro pins on
-the tracks of the controller's grid when the block sits on it.
+and 2.16 um on the south and north. The south inset is 8 rows and 45 M4
+tracks, so that the rows and the macros' M4 pins inside the block lie on
+the kit's grid counted from the block's origin.
 
 The block may be placed in R0, MX, MY or R180. MY and R180 put the west
 pins on the east edge, which suits a slice on the other side of the
 controller's data path. The rotated orientations are not allowed, because
 M4 and M6 pins and the M8 and M9 straps would then lie across their
-layers' direction. The origin must sit on the controller's row and M9
-strap grid (0.54 um and 5.4 um), so that the cell rows and the mesh line
-up with the controller's.
+layers' direction. With its origin on the controller's M4 and M6 track
+grid, the block's pins lie on the controller's tracks.
 
 7. What was not checked
 =======================

@@ -99,6 +99,23 @@ The stage as committed in f06c5ca ran in the clean build of release 1.0
 took about 40 minutes and went from 11,990 violations after the first
 pass to 0 after the eighth.
 
+The stage's report (``5_4_eco.rpt`` in the flow's reports) lists the endpoints
+that it found under 15 ps at FF, worst first. Of the 1,000 that it
+prints, 858 are scan inputs (``SI``) that the flow times with
+``scan_en`` free, and 60 are SRAM address, data or enable pins:
+
+::
+
+   before  fast: 1000 hold endpoints below 15 ps
+        2.8  g_bank[2].u_bank_probe.final_index[2]$_DFFE_PP_/QN -> g_bank[2].u_fingerprint_ram.u_macro/addr_in[2]
+        3.8  u_lookup_sequencer.lookup_key[35]$_DFFE_PP_/QN -> u_run_former.g_slot[3].payload[53]$_DFF_P_/SI
+        3.9  g_level[1].u_summary_probe.last_fence[51]$_DFFE_PP_/QN -> u_run_former.g_slot[2].key[16]$_DFF_P_/SI
+        4.2  u_request_port.request_fields[47]$_DFFE_PP_/QN -> u_run_former.g_slot[3].key[22]$_DFF_P_/SI
+
+The cells that it added are 2,227 BUFx2 hold buffers and 10 buffers of
+the slew repair (six BUFx24, two SLVT BUFx2, a BUFx6f and a BUFx12). No
+cell was resized.
+
 .. table:: Slack before and after the ECO stage, sign-off figures
 
    ======================== ====================== ======================

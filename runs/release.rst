@@ -79,6 +79,10 @@ again and ended in 801 s:
    PASS  record       27 of 27 items passed, 0 s
    SIGNOFF PASS abelia_fim: 30 passed; not applicable: frozen, antenna, levels, faults
 
+DRC runs on 57 of the die's 285 windows, as sign-off draws them. Two more
+draws on the release GDS, ``signoff run --only drc --seed 2`` and
+``--seed 3``, passed in 449 s and 447 s.
+
 The figures are compared with run full 2 below.
 
 .. table:: Figures of run full 2 and release 1.0

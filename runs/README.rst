@@ -13,7 +13,9 @@ the fast corner for the sign-off runs, and before the clock tree at slow
 for the placement run. ``signoff.csv`` holds the figures that
 ``make signoff SIGNOFF_FLAGS=--record`` wrote in run release 1.0. The
 eco trials ran the ECO stage of the commit named on the routed database
-of run full 2.
+of run full 2, trials 3 and 4 with the kept-wire variant that their
+record describes. Their DRC column is the router's count when it
+stopped.
 
 .. table:: Runs
 
@@ -28,5 +30,7 @@ of run full 2.
    cell counts  6aad14b    synthesis    n/a     n/a       n/a      n/a       n/a   4,705 (cells)  levels_trial.rst
    eco trial 1  ca447fc    ECO route    n/a     n/a       n/a      n/a       n/a   n/a            eco_hold.rst
    eco trial 2  263727c    sign-off     +20.6   0         +10.2    0         16042 6,015 (cells)  eco_hold.rst
+   eco trial 3  f06c5ca    ECO route    n/a     n/a       n/a      n/a       409   n/a            eco_hold.rst
+   eco trial 4  f06c5ca    ECO route    n/a     n/a       n/a      n/a       528   n/a            eco_hold.rst
    release 1.0  f06c5ca    sign-off     +19.9   0         +10.4    0         0     6,025 (cells)  release.rst
    ============ ========== ============ ======= ========= ======== ========= ===== ============== ===========================

@@ -28,7 +28,7 @@ step's copy of ``5_route.odb``.
 1. Trials on the database of run full 2
 =======================================
 
-Three trials ran the stage on run full 2's routed database (commit
+Four trials ran the stage on run full 2's routed database (commit
 6aad14b's flow up to routing, ``NUM_CORES`` = 8 unless stated).
 
 Trial 1 destroyed the wires of the touched nets only and kept the rest.
@@ -88,8 +88,14 @@ the third, at 4 threads, and then stopped:
    [ERROR DRT-1231] Pin g_bank\[3\].u_bank_probe.last_key\[26\]$_DFFE_PP_/SE does not have access point
 
 That pin is on the ``scan_en`` branch of bank 3, next to the slew repair.
-A retry that also destroys the wires of such nets was not run, so the
-stage still routes every net.
+Trial 4 repeated trial 3 at 8 threads after ``pin_access``, and also
+destroyed the wires of every net with a pin that had no preferred access
+point. All 1,574 such nets end at macro pins, which keep no access point
+in the database, so the check did not find the failing pin. The router
+went from 4,841 violations to 528 and stopped on the same
+``DRT-1231`` at the same pin. A retry that destroys the wires of the net
+named in the error and routes again was not written, so the stage still
+routes every net.
 
 2. Release 1.0
 ==============

@@ -31,9 +31,13 @@ set east_inputs  [get_ports {flush_ready}]
 set east_outputs [get_ports {result_valid result_data[*] flush_valid flush_data[*] flush_last flush_address[*] scan_out[*]}]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 4 [concat $west_outputs $west_inputs]
-set_load 8 [concat $east_outputs $east_inputs]
+if {![info exists ::env(PORT_LOADS_FREE)]} {
+    # Port drive and load belong to the top. The hand-off timing models are
+    # written with PORT_LOADS_FREE set, since they would enter every arc.
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+    set_load 4 [concat $west_outputs $west_inputs]
+    set_load 8 [concat $east_outputs $east_inputs]
+}
 
 # ==========================================================================
 # On-chip variation

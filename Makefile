@@ -57,13 +57,13 @@ RTL         := $(shell sed -n '/"files"/,/]/p' design.json | grep -o 'rtl/[A-Za-
 SYNTH_IN    := $(RTL) constraints/func.sdc $(PLATFORM).inputs
 FLOORPLAN_IN = $(STAMPS)/synth flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_IN     = $(STAMPS)/floorplan flow/pins.tcl flow/scan_stitch.tcl flow/supply_connect.tcl
-CTS_IN       = $(STAMPS)/place flow/cts_prepare.tcl flow/cts_repair.tcl flow/stage_report.tcl constraints/func.sdc
+CTS_IN       = $(STAMPS)/place flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/stage_report.tcl constraints/func.sdc
 ROUTE_IN     = $(STAMPS)/cts flow/global_route.tcl flow/grt_report.tcl flow/stage_report.tcl flow/filler.tcl
 ECO_IN       = $(STAMPS)/route flow/eco.tcl flow/global_route.tcl
 FINAL_IN     = $(STAMPS)/eco flow/layer_rc.tcl flow/final_timing.tcl flow/stage_report.tcl
 
 .PHONY: all platform synth floorplan place cts route eco final views picture cell_counts check_withdrawn check_floorplan check_cases \
-        check_vt check_ir_sources scan_shift check_views early signoff clean_flow
+        check_vt check_ir_sources scan_shift check_views hold_cells early signoff clean_flow
 
 all: place
 

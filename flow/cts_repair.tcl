@@ -74,6 +74,11 @@ source $::env(FUNCTIONAL_SDC)
 estimate_parasitics -placement
 
 # ==========================================================================
+# Scan chains by clock leaf
+# ==========================================================================
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
+# ==========================================================================
 # Clock pin slew
 # ==========================================================================
 # Sign-off holds clock pins to 60 ps at the typical corner. The last level

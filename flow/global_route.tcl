@@ -11,3 +11,9 @@ set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.15
+
+# Hold margin of the repair after global routing, in ps. Extraction read
+# the worst 200 endpoints at FF 3.5 ps worse on average than the estimate,
+# and 6.2 ps worse at the 5th percentile, mostly in the clock tree's global
+# routes. The margin keeps 10 ps after extraction for 95% of them.
+set ::env(HOLD_SLACK_MARGIN) 17

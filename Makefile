@@ -192,6 +192,12 @@ SCAN_ODB ?= $(RESULTS)/6_final.odb
 scan_shift:
 	scripts/scan_shift.sh $(SCAN_ODB)
 
+# Hold buffers of the final database by endpoint class and stage
+hold_cells:
+	HOLD_RESULTS=$(RESULTS) HOLD_FINAL=$(RESULTS)/6_final.odb HOLD_REPORT=$(WORK)/hold_cells.txt \
+	    openroad -exit -no_splash scripts/hold_cells.tcl
+	@cat $(WORK)/hold_cells.txt
+
 # Hand-off views read back against the routed block
 check_views:
 	VIEWS_DIR=$(VIEWS) VIEWS_RESULTS=$(RESULTS) scripts/check_views.sh
@@ -216,7 +222,11 @@ check_cases:
 	@if VIEWS_SLOW_LIB=build/tests/moved_arc_slow.lib scripts/check_views.sh | tee build/tests/moved_arc.log; then \
 	    echo "check_views passed a setup arc moved by 20 ps"; exit 1; fi
 	@grep -q '^check_views: FAIL slow req_data\[0\] setup rise' build/tests/moved_arc.log || { echo "check_views failed, but not on the moved arc"; exit 1; }
-	@echo "check_cases: all six checks failed on their bad inputs"
+	openroad -exit -no_splash tests/cases/unloaded_hold.tcl
+	@if HOLD_RESULTS=$(RESULTS) HOLD_FINAL=build/tests/unloaded_hold.odb HOLD_REPORT=build/tests/hold_cells.txt \
+	    openroad -exit -no_splash scripts/hold_cells.tcl; then \
+	    echo "hold_cells passed a hold buffer that drives nothing"; exit 1; fi
+	@echo "check_cases: all seven checks failed on their bad inputs"
 
 # ==========================================================================
 # Sign-off
@@ -228,7 +238,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: views
 	@rm -f $(WORK)/signoff_failed
-	for step in check_withdrawn check_floorplan check_vt check_ir_sources scan_shift check_views; do \
+	for step in check_withdrawn check_floorplan check_vt check_ir_sources scan_shift check_views hold_cells; do \
 	    $(MAKE) --no-print-directory $$step || echo $$step >>$(WORK)/signoff_failed; \
 	done
 	scripts/xcheck.sh || echo xcheck >>$(WORK)/signoff_failed

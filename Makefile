@@ -124,8 +124,14 @@ route: cts
 # that the database was written.
 ECO_RUN = RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1) ECO_PART=$(1) run
 
+ECO_PRE = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(call ECO_RUN,extract); $(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(call ECO_RUN,repair)
+
+# A route that keeps the untouched wires can stop on a pin without access
+# (DRT-1231), and the stage then routes every net again.
+ECO_ROUTE = $(call ECO_RUN,route) || $(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(call ECO_RUN,reroute)
+
 eco: route
-	$(call hashed,eco,$(ECO_IN),ECO,$(DONT_USE),5_4_eco.odb,$(call ECO_RUN,route),$(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(call ECO_RUN,repair))
+	$(call hashed,eco,$(ECO_IN),ECO,$(DONT_USE),5_4_eco.odb,$(ECO_ROUTE),$(ECO_PRE))
 
 # ==========================================================================
 # Final report and GDS

@@ -227,8 +227,7 @@ grid, the block's pins lie on the controller's tracks.
   the abstract 3 mW model of ``fakeram_256x64``, which has a typical view
   only. Macro timing is taken from that view with 10% derating at SS and
   FF.
-- Flat timing of four slices in the controller reads hold a few ps worse
-  than on the block alone. The block keeps at least +10.4 ps of hold
-  at every corner for it (release 1.0), and no flat run of four slices
-  has been made.
+- No flat timing of four slices in the controller has been run, so how
+  much hold the block keeps there is not known. The block's own hold
+  figures are those of sign-off on the block alone.
 - DRC is sampled on the windows that sign-off draws, not on the whole die.

@@ -119,8 +119,7 @@ export PRE_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/flow/filler.tcl
 # ==========================================================================
 # ECO
 # ==========================================================================
-# Hold repair on extracted parasitics after detailed routing, in ps. The
-# hold margin covers the flat timing of four slices in the controller.
+# Hold repair on extracted parasitics after detailed routing, in ps
 export ECO_HOLD_MARGIN  = 15
 export ECO_SETUP_MARGIN = 20
 

@@ -141,13 +141,70 @@ on a merge lane's gate-enable path whose new wires cost 5.6 ps. The
 outline, the chains (791 or 792 flops) and the pin sides are unchanged,
 and ``check_floorplan`` and ``scan_shift`` passed on the final database.
 
-3. Open
+3. Trials toward a stage that keeps the wires
+=============================================
+
+These trials ran on a copy of release 1.0's ``5_route.odb``, so the
+repair found the same endpoints as trials 3 and 4 and the release.
+
+Trials S1 and S2 tried to hold the untouched nets as they are, with 200
+hold buffers' output nets unrouted and every other routed net set special
+(``dbNet setSpecial``) with its guides cleared, at 6 threads. In S1 the
+router routed the 200 nets in 1 minute 50 with no violation and a peak
+of 7.3 GB, then crashed while it wrote the access points back:
+
+::
+
+   2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+   3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
+
+The small memory suggests that it never read the special nets' wires as
+obstacles, so its clean result is not to be trusted. S2 ran ``pin_access``
+before the nets were set special and routed with ``-no_pin_access``. It
+read them (17 GB) and had 331 violations at 90% of its first pass after
+12 minutes, and was stopped. Holding nets as special is therefore not
+used.
+
+Trial 5 ran the extract and repair sessions as now committed, then a
+route session that kept the untouched wires, at 6 threads. The extract session wrote the wire
+data of 46,070 nets and the SPEF in 124 s, and the repair session took
+249 s, changed 2,237 cells and gave 4,407 touched nets new guides, as in
+trial 3. The route kept the other wires and stopped in its third pass
+after 38.5 minutes:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 2560.    (pass 1, 14 min 52 s)
+   [INFO DRT-0199]   Number of violations = 455.     (pass 2, 14 min 4 s)
+   [ERROR DRT-1231] Pin g_bank\[3\].u_bank_probe.last_key\[26\]$_DFFE_PP_/SE does not have access point
+
+That version tried to find the pin in a log written by ``log_begin``
+around ``detailed_route``, to route its net again. The log stayed empty,
+so the retry never ran, and it was taken out.
+
+The failing pin was looked at in release 1.0's ``5_route.odb`` and
+``5_4_eco_placed.odb``. The flop did not move and its ``SE`` net
+(``net7115``, 21 pins, driven by ``place7116``) was not touched. Its
+neighbour on the west changed from a ``DECAPx1`` to a ``FILLERxp5``,
+since the stage removes every filler and places them again, and a new
+hold buffer (``hold14234``) stands 0.7 um further west in the same row.
+A standalone ``pin_access`` gave the pin a preferred access point in
+trial 4, so the loss arises inside the router's repair of a kept net,
+and its exact cause there was not found. Without the cause, the stage
+does not rip up that net. A route with kept wires that fails is followed
+by a fresh session (``ECO_PART`` reroute) that routes every net again,
+as release 1.0 did.
+
+A route that keeps the wires is also slow here. Each of its passes took
+about 15 minutes at 6 threads, against about 5 minutes for a pass of
+release 1.0's full reroute at 8, so a change of this size gains no time
+by it.
+
+4. Open
 =======
 
-- The stage routes every net again. Only the touched nets need it, and
-  trial 3 shows that the router keeps the other wires once extraction no
-  longer touches them, but it needs a retry for pins that lose their
-  access point.
-- Setup at SS is +19.9 ps against the +20 ps aimed at. A route that
-  keeps the untouched wires would keep run full 2's +25.5 ps on that
-  path.
+- The route that keeps the untouched wires has not yet finished on any
+  database, and the committed route session, its fall-back and its count
+  of kept wires have not run. Trial 5 stopped on ``DRT-1231`` at the
+  same pin as trials 3 and 4.
+- Setup at SS is +19.9 ps in release 1.0 against the +20 ps aimed at.

@@ -500,12 +500,17 @@ root of the ungated registers to match the clock gates' subtrees. A clock
 driver with a clock pin over 60 ps at the slow corner is upsized, which
 keeps every clock pin under the 60 ps that sign-off allows at the typical
 corner. The constraints are read again once the tree exists, so that port
-delays count from the built tree's mean arrival, and setup and hold are
-then repaired at both corners with a hold margin of 10 ps. After detailed
-routing an ECO stage repairs slew, with a 15% margin, and hold, with a
-15 ps margin, on extracted parasitics at both corners, and routes the
-block again. The margin covers the few ps that hold loses when four
-slices are timed flat in the controller.
+delays count from the built tree's mean arrival. The scan chains, which
+were stitched by location before the tree existed, are then stitched
+again gate by gate and leaf by leaf, so that most links join flops on
+one leaf net, and setup and hold are repaired at both corners with a
+hold margin of 10 ps. After global routing hold is repaired with a
+17 ps margin, which covers the 5th percentile of the loss that
+extraction showed against the estimate. After detailed routing an ECO
+stage repairs slew, with a 15% margin, and hold, with a 15 ps margin, on
+extracted parasitics at both corners. It routes the nets that it
+touched and keeps every other wire, or routes every net again when that
+route fails.
 
 The block is one flat level, so its sign-off timing is its flat timing.
 
@@ -532,8 +537,10 @@ The block has full scan with eight chains from ``scan_in[7:0]`` on the
 west edge to ``scan_out[7:0]`` on the east edge. Every flip-flop is replaced
 by the kit's SDFH scan flip-flop by a project script after the floorplan,
 because the flow's scan replacement fails on this kit. SDFH has only an
-inverted output, so the chains invert. The chains are stitched by location
-from west to east and balanced in length. In shift mode ``scan_en`` is high
+inverted output, so the chains invert. The chains are first stitched by
+location from west to east and balanced in length. Once the clock tree is
+built, each chain keeps its flops and is stitched again gate by gate and
+leaf by leaf (section 8). In shift mode ``scan_en`` is high
 and ``clk`` runs at 100 MHz.
 
 11. Power

@@ -11,7 +11,8 @@ The plan was reviewed before design work by reviewers who had no part in
 it and had only the requirements and the plan. Each fault below was shown
 with a failing case. The plan was fixed as the table says, and the
 specification and the interface document carry the fixes. A second review
-of the plan, made while the layout was closed, added R9 to R11. The bench
+of the plan, made while the layout was closed, added R9 to R11, and the
+work on the layout's second release added R12 to R14. The bench
 runs are named by their ``+test`` argument.
 
 1. Findings
@@ -67,6 +68,20 @@ The findings, their fixes and their cover are listed below.
                  The flush stops, the next run never          the flush waits for a key read. Lookups are  ``lookup_spacing``: 8 and 9 edges apart
                  freezes, and the poll misses for ever.       then taken 8 and 9 apart, and the flush      in turn while a record is read, 8 apart
                                                               gets one slot in 17 cycles.                  otherwise
+   R12  medium   The chains are stitched by location before   Each chain is stitched again by clock gate   run scan order C: 936 hold buffers in the
+                 the clock tree exists. Most links then join  and leaf once the tree is built, ahead of    tree stage; ``scan_shift`` on its database
+                 flops on different leaves and gates, and     repair, with its flops and ports kept.
+                 4,635 of the tree stage's 5,319 hold buffers
+                 sat on them (release 1.0).
+   R13  medium   Hold after global routing was repaired with  The route stage repairs hold with a 17 ps    run hold correlation; the margin has not
+                 a 10 ps margin on estimated parasitics.      margin, derived from that spread.            yet run in a full build
+                 Extraction read the worst 200 endpoints at
+                 FF 3.5 ps worse on average and 6.2 ps worse
+                 at the 5th percentile.
+   R14  low      The closure counted only the ECO stage's     Hold buffers are counted in the final        ``make hold_cells`` on release 1.0's
+                 2,227 hold buffers. The final netlist of     database by endpoint class and by the stage  database
+                 release 1.0 held 7,891, of which 6,953 feed  that added them.
+                 scan inputs.
    ==== ======== ============================================ ============================================ ==========================================
 
 The budget review also put the one-cycle probe loop at about 780 ps at the

@@ -9,13 +9,18 @@ Runs
 
 Each run that decided something has a row here and a record of its own.
 Figures are at the slow corner unless a column says otherwise. Hold is at
-the fast corner for the sign-off runs, and before the clock tree at slow
-for the placement run. ``signoff.csv`` holds the figures that
+the fast corner for the sign-off, scan order and correlation runs, and
+before the clock tree at slow for the placement run. ``signoff.csv`` holds the figures that
 ``make signoff SIGNOFF_FLAGS=--record`` wrote in run release 1.0. The
 eco trials ran the ECO stage of the commit named on the routed database
 of run full 2, trials 3 and 4 with the kept-wire variant that their
 record describes. Their DRC column is the router's count when it
-stopped.
+stopped. The scan order runs are the clock-tree stage on release 1.0's
+placed database, and the hold correlation and the later ECO trials read
+release 1.0's routed database. A commit with a star marks a run made
+with an earlier version of that commit's file (the first reorder by leaf
+alone, and trial 5's route session). Trials S1 and S2 ran scratch
+scripts that their record describes.
 
 .. table:: Runs
 
@@ -33,4 +38,11 @@ stopped.
    eco trial 3  f06c5ca    ECO route    n/a     n/a       n/a      n/a       409   n/a            eco_hold.rst
    eco trial 4  f06c5ca    ECO route    n/a     n/a       n/a      n/a       528   n/a            eco_hold.rst
    release 1.0  f06c5ca    sign-off     +19.9   0         +10.4    0         0     6,025 (cells)  release.rst
+   scan order A 5a63ccb    clock tree   +5.2    0         +7.2     n/a       n/a   5,833.0        scan_order.rst
+   scan order B 660870c*   clock tree   +5.2    0         +9.1     n/a       n/a   5,566.9        scan_order.rst
+   scan order C 660870c    clock tree   +5.2    0         +8.4     n/a       n/a   5,513.9        scan_order.rst
+   hold corr.   9980d3e    analysis     +22.3   n/a       +2.8     n/a       n/a   n/a            hold_correlation.rst
+   eco trial S1 n/a        ECO route    n/a     n/a       n/a      n/a       0     n/a            eco_hold.rst
+   eco trial S2 n/a        ECO route    n/a     n/a       n/a      n/a       331   n/a            eco_hold.rst
+   eco trial 5  8e0428b*   ECO route    n/a     n/a       n/a      n/a       409   n/a            eco_hold.rst
    ============ ========== ============ ======= ========= ======== ========= ===== ============== ===========================

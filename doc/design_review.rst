@@ -73,8 +73,8 @@ The findings, their fixes and their cover are listed below.
                  flops on different leaves and gates, and     repair, with its flops and ports kept.
                  4,635 of the tree stage's 5,319 hold buffers
                  sat on them (release 1.0).
-   R13  medium   Hold after global routing was repaired with  The route stage repairs hold with a 17 ps    run hold correlation; the margin has not
-                 a 10 ps margin on estimated parasitics.      margin, derived from that spread.            yet run in a full build
+   R13  medium   Hold after global routing was repaired with  The route stage repairs hold with a 17 ps    run hold correlation; run 1.1 route: 68
+                 a 10 ps margin on estimated parasitics.      margin, derived from that spread.            endpoints under 15 ps after extraction
                  Extraction read the worst 200 endpoints at
                  FF 3.5 ps worse on average and 6.2 ps worse
                  at the 5th percentile.

@@ -20,7 +20,8 @@ placed database, and the hold correlation and the later ECO trials read
 release 1.0's routed database. A commit with a star marks a run made
 with an earlier version of that commit's file (the first reorder by leaf
 alone, and trial 5's route session). Trials S1 and S2 ran scratch
-scripts that their record describes.
+scripts that their record describes. Run 1.1 route's figures are the
+ECO stage's extracted ones before its repair.
 
 .. table:: Runs
 
@@ -45,4 +46,5 @@ scripts that their record describes.
    eco trial S1 n/a        ECO route    n/a     n/a       n/a      n/a       0     n/a            eco_hold.rst
    eco trial S2 n/a        ECO route    n/a     n/a       n/a      n/a       331   n/a            eco_hold.rst
    eco trial 5  8e0428b*   ECO route    n/a     n/a       n/a      n/a       409   n/a            eco_hold.rst
+   1.1 route    811cf88    ECO repair   +18.1   0         +5.6     0         0     5,717.9        build_1_1.rst
    ============ ========== ============ ======= ========= ======== ========= ===== ============== ===========================

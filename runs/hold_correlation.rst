@@ -214,7 +214,11 @@ global routes is not removed by this, and the worst few endpoints stay
 with the ECO stage. These figures were measured with release 1.0's chain
 order, before the scan reorder (``runs/scan_order.rst``) took most ``SI``
 links onto one leaf net, where launch and capture share the clock path
-and its estimate error cancels.
+and its estimate error cancels. Run 1.1 route, the first with both
+(``runs/build_1_1.rst``), left 68 endpoints under 15 ps after extraction
+against over 1,000 in release 1.0, but its route stage added 2,779 hold
+buffers, 2,193 of them on scan inputs, so the margin must be derived
+again on the reordered block.
 
 7. Not checked
 ==============

@@ -1,0 +1,96 @@
+..
+   ==========================================================================
+   build_1_1.rst  Release 1.1 flow run up to routing
+   ==========================================================================
+
+==================================================
+Run record: release 1.1 flow up to detailed routing
+==================================================
+
+Run 1.1 route built commit 811cf88's flow from synthesis to detailed
+routing at ``NUM_CORES`` = 8, in a build folder that held an older flow's
+results, so every stage ran again by its hash. It is the first run of the
+scan reorder and of the route stage's 17 ps hold margin on the block's
+own placement. The ECO stage, the final stage and sign-off were not run.
+
+1. Stages
+=========
+
+Synthesis, floorplan and placement took 53, 50 and 190 s. The placed
+database gave the clock-tree stage the same figures as run scan order C,
+which started from release 1.0's placement, so the guard on port drive
+and load in ``func.sdc`` did not change the flow. The clock-tree stage took
+264 s and the route stage 3,171 s.
+
+The figures of each stage report are listed below, in ps, on estimated
+parasitics.
+
+.. table:: Stage figures of run 1.1 route
+
+   ================ ============ ============ =========== =========== ================
+   Stage            Setup slow   Setup fast   Hold slow   Hold fast   Cells, area um2
+   ================ ============ ============ =========== =========== ================
+   clock tree       +5.2         +174.4       +23.3       +8.4        40,883, 5,513.9
+   global route     +5.1         +173.7       +37.5       +16.3       43,673, 5,717.9
+   ================ ============ ============ =========== =========== ================
+
+Detailed routing went from 11,857 violations after its first pass to 0
+after its eighth, with 310,572 um of wire.
+
+2. Hold buffers
+===============
+
+``scripts/hold_cells.tcl`` counted the hold buffers of ``5_route.odb`` by
+the stage that added them and by what they feed.
+
+::
+
+   stage          si     sram     data     port      all
+   cts           206       76      654        0      936
+   route        2193       21      565        0     2779
+   all          2399       97     1219        0     3715
+
+The clock-tree stage now adds 936 buffers against release 1.0's 5,319.
+The route stage added 2,779 against release 1.0's 345, 2,193 of them on
+scan inputs:
+
+::
+
+   [INFO RSZ-0046] Found 2803 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2779 hold buffers.
+   Took 519 seconds: repair_timing -setup_margin 5 -hold_margin 17 -repair_tns 100 -verbose
+
+The 17 ps margin was derived from the worst endpoints of release 1.0,
+whose scan links mostly crossed clock branches, so the estimate's clock
+error reached their slack. After the reorder most links share a leaf
+net, where that error cancels, and the margin buffers links whose slack
+lay between 10 and 17 ps on the estimate. The correlation must be
+measured again on this run's databases and the margin derived from it,
+probably apart for scan inputs.
+
+3. ECO stage, extraction and repair
+===================================
+
+The ECO stage's extract and repair sessions of commit 811cf88 then ran
+on this build, outside ``make`` (106 s and 58 s). Extracted, the routed
+block read:
+
+::
+
+   before  slow  setup     18.1 ps   hold     25.4 ps
+   before  fast  setup    193.5 ps   hold      5.6 ps
+   before  fast: 68 hold endpoints below 15 ps
+
+Release 1.0's routed block read +24.9 ps of setup at SS, +2.8 ps of hold
+at FF and over 1,000 endpoints below 15 ps. Of the 68, 37 end at data
+pins, 16 at scan inputs and 15 at SRAM pins. The repair changed 83 cells
+and gave 156 touched nets new guides, against 2,237 cells and 4,407 nets
+in release 1.0. Setup at SS before the ECO stage is 1.9 ps short of the
++20 ps aimed at, and the stage repairs hold without touching setup.
+
+4. Not run
+==========
+
+The ECO stage's route session was started on this build but had not
+ended when this record was written. The final stage, the views and
+sign-off were not run, so no figure of release 1.1 is signed off.

@@ -91,6 +91,8 @@ in release 1.0. Setup at SS before the ECO stage is 1.9 ps short of the
 4. Not run
 ==========
 
-The ECO stage's route session was started on this build but had not
-ended when this record was written. The final stage, the views and
+The ECO stage's route session (commit 811cf88, 8 threads) was started
+on this build and kept the wires of every net but the 156 touched ones.
+It had 0 violations at 20% of its first pass and 371 at 80%, after 8
+minutes 48, and had not ended when this record was written. The final stage, the views and
 sign-off were not run, so no figure of release 1.1 is signed off.

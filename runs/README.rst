@@ -21,7 +21,8 @@ release 1.0's routed database. A commit with a star marks a run made
 with an earlier version of that commit's file (the first reorder by leaf
 alone, and trial 5's route session). Trials S1 and S2 ran scratch
 scripts that their record describes. Run 1.1 route's figures are the
-ECO stage's extracted ones before its repair.
+ECO stage's extracted ones before its repair, and run 1.1 sign-off is the
+same build after the ECO stage and the final stage, run by hand.
 
 .. table:: Runs
 
@@ -47,4 +48,5 @@ ECO stage's extracted ones before its repair.
    eco trial S2 n/a        ECO route    n/a     n/a       n/a      n/a       331   n/a            eco_hold.rst
    eco trial 5  8e0428b*   ECO route    n/a     n/a       n/a      n/a       409   n/a            eco_hold.rst
    1.1 route    811cf88    ECO repair   +18.1   0         +5.6     0         0     5,717.9        build_1_1.rst
+   1.1 sign-off 811cf88    sign-off     +17.7   0         +14.0    0         0     5,725.3        build_1_1.rst
    ============ ========== ============ ======= ========= ======== ========= ===== ============== ===========================

@@ -11,7 +11,8 @@ Run 1.1 route built commit 811cf88's flow from synthesis to detailed
 routing at ``NUM_CORES`` = 8, in a build folder that held an older flow's
 results, so every stage ran again by its hash. It is the first run of the
 scan reorder and of the route stage's 17 ps hold margin on the block's
-own placement. The ECO stage, the final stage and sign-off were not run.
+own placement. The ECO stage's sessions and the final stage then ran by
+hand on its databases, and sign-off ran on the result.
 
 1. Stages
 =========
@@ -88,11 +89,72 @@ and gave 156 touched nets new guides, against 2,237 cells and 4,407 nets
 in release 1.0. Setup at SS before the ECO stage is 1.9 ps short of the
 +20 ps aimed at, and the stage repairs hold without touching setup.
 
-4. Not run
+4. ECO route with kept wires
+============================
+
+The ECO stage's route session (commit 811cf88, 8 threads) then ran on
+this build, outside ``make``. It kept the wires of every net but the 156
+touched ones and routed them without the ``DRT-1231`` stop of trials 3 to 5. Its passes
+went from 464 violations to 172, 166 and 0, and the detailed route took
+1,865 s. The stage's report:
+
+::
+
+   detailed route: 1865 s
+   router violations: 0
+   other nets: 43939 with the wires of 5_route.odb, 126 changed by the router's repair
+   after   slow  setup     17.7 ps   hold     32.7 ps
+   after   fast  setup    196.3 ps   hold     14.0 ps
+
+So the stage rerouted 156 touched nets, the router's repair changed 126
+more, and 43,939 nets kept their wires exactly. The route took 31
+minutes against the 10 aimed at, since each of the first two passes
+visits the whole block (11 minutes each).
+
+5. Final stage and sign-off
+===========================
+
+The ORFS targets of the final stage then ran on ``5_4_eco.odb`` as the
+``final`` target runs them, and ``signoff run`` ran on the result without
+``--record``. Every check of the layout passed, and two failed for the
+reasons below:
+
+::
+
+   FAIL  rebuilt      0 of 3 items passed
+   FAIL  record       26 of 27 items passed
+           fail cell_area_um2: 5725.3, recorded as 6024.5 (within 120)
+   SIGNOFF FAIL abelia_fim (not signed off): 28 passed; failed: rebuilt, record
+
+The views in ``views/`` and ``runs/signoff.csv`` are release 1.0's, and
+neither was written again for this layout, so both checks compare a new
+layout with the old release's files. The table compares the sign-off
+figures with release 1.0's.
+
+.. table:: Sign-off figures, release 1.0 against run 1.1 route
+
+   ============================ ======================== ========================
+   Figure                       Release 1.0              Run 1.1 route
+   ============================ ======================== ========================
+   setup, func SS / TT / FF ps  +19.9 / +142.2 / +200.7  +17.7 / +146.9 / +212.4
+   hold, func SS / TT / FF ps   +29.1 / +17.5 / +10.4    +32.7 / +23.4 / +14.0
+   hold, shift SS / TT / FF ps  +29.1 / +20.0 / +12.1    +32.7 / +23.4 / +14.0
+   hold buffers (hold_cells)    7,891                    3,785
+   cells, cell area um2         47,842, 6,024.5          43,756, 5,725.3
+   SLVT cells                   203 (0.42%)              210 (0.48%)
+   clock skew, port skew ps     56, 14.5                 57.8, 18.9
+   IR drop, power               1.82%, 83.6 mW           1.82%, 83.5 mW
+   DRC, router violations       0, 0                     0, 0
+   ============================ ======================== ========================
+
+``make hold_cells``, ``make scan_shift`` (all eight chains) and ``make
+check_vt`` passed on the final database. Hold is at least +14.0 ps at
+every corner in both modes, and setup at SS is 2.3 ps short of the
++20 ps aimed at. The worst setup paths were not read yet.
+
+6. Not run
 ==========
 
-The ECO stage's route session (commit 811cf88, 8 threads) was started
-on this build and kept the wires of every net but the 156 touched ones.
-It had 0 violations at 20% of its first pass and 371 at 80%, after 8
-minutes 48, and had not ended when this record was written. The final stage, the views and
-sign-off were not run, so no figure of release 1.1 is signed off.
+The build was not one ``make`` run from an empty folder, the views were
+not rebuilt and the record was not written, so release 1.1 is not signed
+off.

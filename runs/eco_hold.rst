@@ -203,8 +203,8 @@ by it.
 4. Open
 =======
 
-- The route that keeps the untouched wires has not yet finished on any
-  database, and the committed route session, its fall-back and its count
-  of kept wires have not run. Trial 5 stopped on ``DRT-1231`` at the
-  same pin as trials 3 and 4.
+- On release 1.0's database the route that keeps the untouched wires
+  stopped on ``DRT-1231`` three times. On run 1.1 route's database, with
+  156 touched nets, it ended clean in 31 minutes and changed 126 other
+  nets (``runs/build_1_1.rst``). The fall-back session has not run.
 - Setup at SS is +19.9 ps in release 1.0 against the +20 ps aimed at.

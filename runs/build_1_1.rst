@@ -150,7 +150,15 @@ figures with release 1.0's.
 ``make hold_cells``, ``make scan_shift`` (all eight chains) and ``make
 check_vt`` passed on the final database. Hold is at least +14.0 ps at
 every corner in both modes, and setup at SS is 2.3 ps short of the
-+20 ps aimed at. The worst setup paths were not read yet.
++20 ps aimed at. The worst setup path at SS is the same class as in
+release 1.0, a merge lane's key register into a clock gate's enable,
+and the next four are ``flush_ready`` port paths:
+
+::
+
+   0.0177 u_merge_key_lane.g_leaf[3].slot_key[0][52]$_DFFE_PP_ -> u_merge_payload_lane.g_leaf[2].u_leaf_gate.u_icg
+   0.0224 flush_ready -> u_flush_port.flush_address[3]$_SDFFE_PP0P_
+   0.0242 flush_ready -> u_flush_port.flush_address[18]$_SDFFE_PP0P_
 
 6. Not run
 ==========

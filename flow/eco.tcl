@@ -219,7 +219,7 @@ write_eco_db 5_4_eco.odb
 set channel [open $nets_file]
 set rerouted [lsort -unique [split [string trim [read $channel]] \n]]
 close $channel
-puts $report "touched nets: [llength $rerouted]"
+puts $report "rerouted nets: [llength $rerouted]"
 foreach name $rerouted {
     puts $report "  $name"
 }

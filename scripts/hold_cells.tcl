@@ -112,6 +112,8 @@ foreach stage {cts route eco all} {
 }
 close $out
 puts "hold_cells: $total hold buffers in [file tail $final]"
-if {[dict exists $counts "eco none"] || [dict exists $counts "cts none"] || [dict exists $counts "route none"]} {
-    error "hold_cells: a hold buffer drives no endpoint"
+foreach stage {cts route eco} {
+    if {[dict exists $counts "$stage none"]} {
+        error "hold_cells: a hold buffer of the $stage stage drives no endpoint"
+    }
 }

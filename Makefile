@@ -56,9 +56,9 @@ endef
 RTL         := $(shell sed -n '/"files"/,/]/p' design.json | grep -o 'rtl/[A-Za-z0-9_]*\.sv')
 SYNTH_IN    := $(RTL) constraints/func.sdc $(PLATFORM).inputs
 FLOORPLAN_IN = $(STAMPS)/synth flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_IN     = $(STAMPS)/floorplan flow/pins.tcl flow/scan_stitch.tcl flow/supply_connect.tcl
-CTS_IN       = $(STAMPS)/place flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/stage_report.tcl constraints/func.sdc
-ROUTE_IN     = $(STAMPS)/cts flow/global_route.tcl flow/grt_report.tcl flow/stage_report.tcl flow/filler.tcl
+PLACE_IN     = $(STAMPS)/floorplan flow/pins.tcl flow/scan_common.tcl flow/scan_stitch.tcl flow/supply_connect.tcl
+CTS_IN       = $(STAMPS)/place flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_common.tcl flow/scan_reorder.tcl flow/stage_report.tcl constraints/func.sdc
+ROUTE_IN     = $(STAMPS)/cts flow/global_route.tcl flow/route_hold.tcl flow/grt_report.tcl flow/stage_report.tcl flow/filler.tcl
 ECO_IN       = $(STAMPS)/route flow/eco.tcl flow/global_route.tcl
 FINAL_IN     = $(STAMPS)/eco flow/layer_rc.tcl flow/final_timing.tcl flow/stage_report.tcl
 

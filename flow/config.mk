@@ -113,15 +113,18 @@ export HOLD_SLACK_MARGIN  = 10
 # Routing
 # ==========================================================================
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_hold.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/flow/filler.tcl
 
 # ==========================================================================
 # ECO
 # ==========================================================================
-# Hold repair on extracted parasitics after detailed routing, in ps
-export ECO_HOLD_MARGIN  = 15
-export ECO_SETUP_MARGIN = 20
+# Setup and hold repair on extracted parasitics after detailed routing, in
+# ps. Sign-off read run 1.1's ECO extraction to the picosecond, and the
+# rerouted nets cost its repaired endpoints 1.0 ps, so hold is repaired
+# 2 ps above the 10 ps goal and setup 2 ps above the 20 ps goal.
+export ECO_HOLD_MARGIN  = 12
+export ECO_SETUP_MARGIN = 22
 
 # ==========================================================================
 # Finishing

@@ -1,5 +1,5 @@
 # ==========================================================================
-# eco.tcl  Hold repair on the routed block
+# eco.tcl  Setup and hold repair on the routed block
 # ==========================================================================
 # Run through ORFS 'make run' in sessions of their own: ECO_PART extract,
 # repair, and route or reroute. extract_parasitics orders the wires again
@@ -74,7 +74,7 @@ if {$part eq "extract"} {
 }
 
 # ==========================================================================
-# Slew and hold repair
+# Slew, setup and hold repair
 # ==========================================================================
 if {$part eq "repair"} {
     load_design 5_route.odb 5_route.sdc
@@ -118,6 +118,8 @@ if {$part eq "repair"} {
     # 15% margin
     global_route -start_incremental
     repair_design -slew_margin 15 -cap_margin 15
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+    slack_lines $report setup
     repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
     # Only new and resized cells move

@@ -12,8 +12,12 @@ set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.15
 
-# Hold margin of the repair after global routing, in ps. Extraction read
-# the worst 200 endpoints at FF 3.5 ps worse on average than the estimate,
-# and 6.2 ps worse at the 5th percentile, mostly in the clock tree's global
-# routes. The margin keeps 10 ps after extraction for 95% of them.
-set ::env(HOLD_SLACK_MARGIN) 17
+# Hold margins of the repairs after global routing, in ps
+# On run 1.1's databases, whose scan links mostly share a leaf net,
+# extraction read the scan inputs 0.8 ps worse than the global routes on
+# average and 1.7 ps worse at the 5th percentile, and the data and memory
+# pins 4.9 and 10.1 ps worse. The stage's own repair takes the scan inputs
+# to 12 ps, and route_hold.tcl takes the other endpoints to 17 ps. The ECO
+# stage repairs the rest on extracted parasitics.
+set ::env(HOLD_SLACK_MARGIN)      12
+set ::env(DATA_HOLD_SLACK_MARGIN) 17

@@ -14,9 +14,7 @@ set dbu    [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
 set column [expr {10.0 * $dbu}]
 
-proc is_buffer {inst} {
-    return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
-}
+source [file join [file dirname [info script]] scan_common.tcl]
 
 proc is_inverter {inst} {
     return [regexp {^INV} [[$inst getMaster] getName]]
@@ -112,17 +110,10 @@ proc snake {groups west column} {
 set traced {}
 set link_cells {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    if {$port_net eq "NULL"} {
+    if {[[$block findBTerm "scan_in\[$chain\]"] getNet] eq "NULL"} {
         utl::error FLW 50 "scan_reorder: scan_in\[$chain\] has no net"
     }
-
-    # The chain enters past the port buffer, as scan_stitch.tcl stitched it
-    set scan_source $port_net
-    set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
-        set scan_source [[[[lindex $loads 0] getInst] findITerm Y] getNet]
-    }
+    set scan_source [chain_source $block "scan_in\[$chain\]"]
 
     set order {}
     set inverters 0

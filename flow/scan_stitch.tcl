@@ -12,25 +12,7 @@ set dbu    [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
 set column [expr {10.0 * $dbu}]
 
-proc is_buffer {inst} {
-    return [regexp {^BUFx} [[$inst getMaster] getName]]
-}
-
-# Net that the chain enters from a scan input, past a port buffer
-proc chain_source {block port} {
-    set net [[$block findBTerm $port] getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
-        set net [[[lindex $loads 0] getInst] findITerm Y]
-        set net [$net getNet]
-    }
-    return $net
-}
+source [file join [file dirname [info script]] scan_common.tcl]
 
 # Input pin of a scan output's path: the port buffer's input
 proc chain_sink {block port} {

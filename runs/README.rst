@@ -22,7 +22,10 @@ with an earlier version of that commit's file (the first reorder by leaf
 alone, and trial 5's route session). Trials S1 and S2 ran scratch
 scripts that their record describes. Run 1.1 route's figures are the
 ECO stage's extracted ones before its repair, and run 1.1 sign-off is the
-same build after the ECO stage and the final stage, run by hand.
+same build after the ECO stage and the final stage, run by hand. Hold
+corr. 2 read run 1.1's routed database (its WNS is that session's own
+extraction with the scan enable free), and the margin trial is the route
+stage's global routing and repair from run 1.1's clock-tree database.
 
 .. table:: Runs
 
@@ -49,4 +52,6 @@ same build after the ECO stage and the final stage, run by hand.
    eco trial 5  8e0428b*   ECO route    n/a     n/a       n/a      n/a       409   n/a            eco_hold.rst
    1.1 route    811cf88    ECO repair   +18.1   0         +5.6     0         0     5,717.9        build_1_1.rst
    1.1 sign-off 811cf88    sign-off     +17.7   0         +14.0    0         0     5,725.3        build_1_1.rst
+   hold corr. 2 811cf88    analysis     +12.8   n/a       +5.6     n/a       n/a   n/a            hold_margin.rst
+   margin trial 921d7a5    global route -19.8   -255.4    +11.3    0         n/a   5,573.4        hold_margin.rst
    ============ ========== ============ ======= ========= ======== ========= ===== ============== ===========================

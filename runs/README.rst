@@ -23,8 +23,8 @@ alone, and trial 5's route session). Trials S1 and S2 ran scratch
 scripts that their record describes. Run 1.1 route's figures are the
 ECO stage's extracted ones before its repair, and run 1.1 sign-off is the
 same build after the ECO stage and the final stage, run by hand. Hold
-corr. 2 read run 1.1's routed database (its WNS is that session's own
-extraction with the scan enable free), and the margin trial is the route
+corr. 2 read run 1.1's routed database (its figures are that session's
+own extraction in ``func``), and the margin trial is the route
 stage's global routing and repair from run 1.1's clock-tree database.
 
 .. table:: Runs

@@ -26,6 +26,9 @@ same build after the ECO stage and the final stage, run by hand. Hold
 corr. 2 read run 1.1's routed database (its figures are that session's
 own extraction in ``func``), and the margin trial is the route
 stage's global routing and repair from run 1.1's clock-tree database.
+Eco trials F and N and the reload control ran on run 1.1 route's routed
+database, F with a scratch repair session that put the filler back and N
+with that session's database.
 
 .. table:: Runs
 
@@ -54,4 +57,7 @@ stage's global routing and repair from run 1.1's clock-tree database.
    1.1 sign-off 811cf88    sign-off     +17.7   0         +14.0    0         0     5,725.3        build_1_1.rst
    hold corr. 2 811cf88    analysis     +12.8   n/a       +5.6     n/a       n/a   n/a            hold_margin.rst
    margin trial 921d7a5    global route -19.8   -255.4    +11.3    0         n/a   5,573.4        hold_margin.rst
+   eco trial F  921d7a5*   ECO route    n/a     n/a       n/a      n/a       0     n/a            eco_hold.rst
+   reload ctrl. n/a        route pass 1 n/a     n/a       n/a      n/a       191   n/a            eco_hold.rst
+   eco trial N  e8d99f3*   ECO route    n/a     n/a       n/a      n/a       0     n/a            eco_hold.rst
    ============ ========== ============ ======= ========= ======== ========= ===== ============== ===========================

@@ -200,7 +200,64 @@ about 15 minutes at 6 threads, against about 5 minutes for a pass of
 release 1.0's full reroute at 8, so a change of this size gains no time
 by it.
 
-4. Open
+4. Kept wires on run 1.1's database
+===================================
+
+Three sessions ran on run 1.1 route's database at 6 threads, with the ECO
+stage's hold margin at 12 ps (commit 921d7a5's settings), which left 8
+endpoints to repair, 23 changed cells and 44 touched nets.
+
+Trial F kept every filler and decap cell where it stood unless a changed
+cell now covered it (66,605 of 66,642 cells put back, a scratch version of
+the repair session), since the stage had filled the rows afresh and the
+decap cells carry M1 obstructions. The route still read 387 violations
+after its first pass (run 1.1: 464), took 2,426 s and changed 127
+untouched nets (run 1.1: 126). The filler was not the cause, and the
+change was not kept.
+
+The control session read ``5_route.odb`` and ran ``detailed_route`` with
+nothing changed. Its first pass took 14 minutes and found 191 violations,
+all M1 and M2 metal spacing, and every one between a clock net and a
+rail:
+
+::
+
+   violation type: Metal Spacing
+       srcs: net:clknet_1_0_0_clk_regs net:VSS
+       bbox = (47.7540, 103.6890) - (47.7900, 103.7070) on Layer M1
+
+   [INFO DRT-0199]   Number of violations = 191.
+   Viol/Layer          M1     M2     M3
+   Metal Spacing       75    115      1
+
+The clock nets carry the tree's double-spacing rule. Read back from the
+database, their wires' access shapes beside the rails break that rule,
+although the router that drew them passed them. The router then reroutes
+those nets and their neighbours: 70 of trial F's 127 changed nets were
+clock nets. In commit e8d99f3 the route session takes the rule off every
+clock net whose wires are kept (the rerouted ones keep it). Sign-off's
+rule deck does not know the rule, and the wires keep the spacing that
+they were drawn with.
+
+.. table:: ECO route on run 1.1's database, 44 touched nets, 6 threads
+
+   ========================== ============ ============
+   Figure                     Trial F      Trial N
+   ========================== ============ ============
+   rule on kept clock nets    kept         taken off
+   violations after pass 1    387          223
+   first pass                 15 min 26 s  7 min 35 s
+   passes                     4            4
+   detailed route             2,426 s      1,147 s
+   untouched nets changed     127          71
+   ========================== ============ ============
+
+The M1 violations are gone and the first pass takes half the time. The
+rest of trial N's first-pass violations are shorts and end-of-line
+spacing where the 44 rerouted nets meet kept wires, and the router's
+repair of them still changes 71 untouched nets.
+
+5. Open
 =======
 
 - On release 1.0's database the route that keeps the untouched wires

@@ -192,23 +192,6 @@ if {$part eq "reroute"} {
     }
 }
 
-# Kept clock wires lose their non-default rule. Read back from the
-# database, they show as M1 and M2 spacing violations against the rails
-# under that rule, and the router rerouted them and their neighbours.
-if {$part eq "route"} {
-    set channel [open $nets_file]
-    set touched_nets [split [string trim [read $channel]] \n]
-    close $channel
-    set freed 0
-    foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] ne "NULL" && [$net getName] ni $touched_nets} {
-            $net setNonDefaultRule NULL
-            incr freed
-        }
-    }
-    puts $report "kept nets freed of their non-default rule: $freed"
-}
-
 # Filler and decap ahead of routing, since decap cells obstruct M1
 filler_placement $::env(FILL_CELLS)
 check_placement

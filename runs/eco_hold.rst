@@ -254,14 +254,49 @@ they were drawn with.
 
 The M1 violations are gone and the first pass takes half the time. The
 rest of trial N's first-pass violations are shorts and end-of-line
-spacing where the 44 rerouted nets meet kept wires, and the router's
-repair of them still changes 71 untouched nets.
+spacing where the 44 rerouted nets meet kept wires.
+
+The release 1.1 build ran the ECO stage with and without the change, on
+the same routed database and the same repair (96 changed cells, 192
+touched nets), at 8 threads. Without the rule, the router rerouted all
+67 freed clock nets, the clock root and the gated trunks among them, and
+the extracted hold at FF fell by 2.4 ps on the run former's payload
+registers, below the 10 ps goal. Commit c8c36d3 therefore keeps the rule,
+and the release is the build without the change.
+
+.. table:: ECO stage of the release 1.1 build, 8 threads
+
+   ========================== ================= =================
+   Figure                     Rule kept         Rule taken off
+                              (921d7a5)         (e8d99f3)
+   ========================== ================= =================
+   passes, violations         570, 194, 175,    408, 42, 20, 0
+                              2, 0
+   detailed route             1,774 s           923 s
+   untouched nets changed     144 (71 clock)    80 (67 clock)
+   hold FF after, ps          +11.6             +9.2
+   setup SS after, ps         +23.4             +23.0
+   ========================== ================= =================
+
+Trial 7 ran trial 5 again on release 1.0's database with the rule taken
+off (commit e8d99f3, 2,237 changed cells, 6 threads). It stopped on the
+same pin after 1,365 s, in its third pass (2,430 and 285 violations after
+the first two), so neither the filler nor the clock rule causes
+``DRT-1231`` there:
+
+::
+
+   [ERROR DRT-1231] Pin g_bank\[3\].u_bank_probe.last_key\[26\]$_DFFE_PP_/SE does not have access point
 
 5. Open
 =======
 
-- On release 1.0's database the route that keeps the untouched wires
-  stopped on ``DRT-1231`` three times. On run 1.1 route's database, with
-  156 touched nets, it ended clean in 31 minutes and changed 126 other
-  nets (``runs/build_1_1.rst``). The fall-back session has not run.
-- Setup at SS is +19.9 ps in release 1.0 against the +20 ps aimed at.
+- The kept-wire ECO route of release 1.1 takes 29.6 minutes at 8 threads
+  against the 10 minutes aimed at, and changes 144 untouched nets, 71 of
+  them clock nets. Its first two passes visit the whole block whatever
+  was touched, and the reloaded clock wires break their spacing rule
+  against the rails. Taking the rule off halves the route but reroutes
+  the clock nets without it and costs hold.
+- On release 1.0's database the kept-wire route stopped on ``DRT-1231``
+  at the same pin four times (trials 3, 4, 5 and 7). Its cause inside the
+  router was not found. The fall-back session has not run.

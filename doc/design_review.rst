@@ -82,6 +82,16 @@ The findings, their fixes and their cover are listed below.
                  2,227 hold buffers. The final netlist of     database by endpoint class and by the stage  database
                  release 1.0 held 7,891, of which 6,953 feed  that added them.
                  scan inputs.
+   R15  medium   One hold margin after global routing for     The stage's own repair takes scan inputs to  run margin trial: 796 buffers; release
+                 every endpoint. After the reorder, scan      12 ps, and a second pass with their checks   1.1: 1,809 hold buffers in all, hold
+                 links on one leaf lose under 2 ps to         disabled takes the other endpoints to        +11.5 ps at FF
+                 extraction (P5) and data pins 10 ps, and     17 ps.
+                 17 ps buffered 2,193 scan links (run 1.1).
+   R16  low      The ECO route keeps the clock wires, but     None kept. Taking the rule off halved the    reload control: 191 violations on an
+                 read back from the database they break the   route and rerouted the clock nets without    unchanged block; release 1.1: 144
+                 tree's double-spacing rule at the rails, so  it, which cost 2.4 ps of hold. Listed open.  untouched nets changed, 29.6 min
+                 the router reroutes them and their
+                 neighbours.
    ==== ======== ============================================ ============================================ ==========================================
 
 The budget review also put the one-cycle probe loop at about 780 ps at the

@@ -12,7 +12,7 @@ ASAP7, closed at 1.0 GHz at SS (0.63 V, 100 C). The controller places four
 of them, each owning a quarter of the fingerprint space, and times them
 flat or from the views below. Figures name their run in the runs table of
 the repository. Unless a sentence says otherwise they come from run
-release 1.0, the release of the block.
+release 1.1, the release of the block.
 
 1. Views
 ========
@@ -53,8 +53,8 @@ adds margin for them.
   setup and hold arcs are 18 to 36 ps optimistic and the fast model's 11
   to 22 ps (run full 2).
 - Each output has one clock-to-output arc, the late one. The block's
-  early arrival is up to 35.3 ps earlier at SS and 20.8 ps at
-  FF (release 1.0), so hold at the receiving register must be checked flat or
+  early arrival is up to 36.4 ps earlier at SS and 22.1 ps at
+  FF (release 1.1), so hold at the receiving register must be checked flat or
   with that margin.
 - The supplies ``VDD`` and ``VSS`` appear in the Liberty views as plain
   input pins.
@@ -136,18 +136,18 @@ as the mean arrival from the pin, is given below.
    ======== ============= ======================== ======== ============
    Corner   Mean arrival  Registers and macros     Skew     Run
    ======== ============= ======================== ======== ============
-   SS       289 ps        242 to 344 ps            56 ps    release 1.0
-   FF       176 ps        148 to 212 ps            n/a      release 1.0
+   SS       292 ps        242 to 349 ps            60 ps    release 1.1
+   FF       178 ps        147 to 212 ps            n/a      release 1.1
    ======== ============= ======================== ======== ============
 
 The constraints count the port budgets from that mean arrival. They
 assume that the controller's registers on each port are clocked at the
 same time as the block's registers, so the controller's tree must reach
 the block's ``clk`` pin the insertion delay earlier than those registers,
-289 ps at SS and 176 ps at FF. A tree balanced to the pin instead clocks
+292 ps at SS and 178 ps at FF. A tree balanced to the pin instead clocks
 the block's registers that much late, which takes the same time from
 every output budget and gives it to the inputs. The port registers may
-sit up to 50 ps from the mean (14.5 ps in release 1.0).
+sit up to 50 ps from the mean (19.1 ps in release 1.1).
 
 The Liberty views carry the insertion delay in two ways. Each input's
 setup and hold arc and each clock-to-output arc is timed from the
@@ -173,7 +173,7 @@ the earliest. The memories keep their contents but are not used after reset
 
 The block has full scan in eight chains from ``scan_in[7:0]`` to
 ``scan_out[7:0]``. Chains 3 and 7 hold 792 flops and the others 791
-(release 1.0). The kit's SDFH scan flop has only an inverted output, so
+(release 1.1). The kit's SDFH scan flop has only an inverted output, so
 the chains of 791 flops invert and those of 792 do not.
 ``scan_en`` must be held low in functional operation, where sign-off sets
 it by case analysis. In shift mode ``scan_en`` is high and ``clk`` runs at

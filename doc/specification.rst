@@ -78,7 +78,7 @@ each allowed ``LEVELS`` gives the corrected estimate below (run cell
 counts in the runs table, ``make cell_counts`` at the slow corner). The
 cells exclude the macros, and the cell area is Yosys's Liberty area
 without them. Scan flops, the clock tree and repair buffers come on top,
-and the routed block of release 1.0 has 47,842 cells.
+and the routed block of release 1.1 has 41,780 cells.
 
 .. table:: Synthesized size by LEVELS
 
@@ -504,11 +504,12 @@ delays count from the built tree's mean arrival. The scan chains, which
 were stitched by location before the tree existed, are then stitched
 again gate by gate and leaf by leaf, so that most links join flops on
 one leaf net, and setup and hold are repaired at both corners with a
-hold margin of 10 ps. After global routing hold is repaired with a
-17 ps margin, which covers the 5th percentile of the loss that
-extraction showed against the estimate. After detailed routing an ECO
-stage repairs slew, with a 15% margin, and hold, with a 15 ps margin, on
-extracted parasitics at both corners. It routes the nets that it
+hold margin of 10 ps. After global routing hold is repaired to 12 ps at
+the scan inputs and to 17 ps at every other endpoint. Extraction reads
+scan links on one leaf net under 2 ps worse than the estimate for 95% of
+them, and links across clock branches up to 10 ps worse. After detailed
+routing an ECO stage repairs slew, with a 15% margin, setup to 22 ps and
+hold to 12 ps, on extracted parasitics at both corners. It routes the nets that it
 touched and keeps every other wire, or routes every net again when that
 route fails.
 

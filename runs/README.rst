@@ -28,7 +28,11 @@ own extraction in ``func``), and the margin trial is the route
 stage's global routing and repair from run 1.1's clock-tree database.
 Eco trials F and N and the reload control ran on run 1.1 route's routed
 database, F with a scratch repair session that put the filler back and N
-with that session's database.
+with that session's database. Eco trial 7 read release 1.0's routed
+database. Run 1.1 rule off is the ECO stage of the release 1.1 build run
+with commit e8d99f3, whose figures are the stage's extracted ones after
+its route. Release 1.1 is that build with 921d7a5's flow, and its
+sign-off ran on commits 98bdf6a (record) and 73e4033 (release).
 
 .. table:: Runs
 
@@ -60,4 +64,7 @@ with that session's database.
    eco trial F  921d7a5*   ECO route    n/a     n/a       n/a      n/a       0     n/a            eco_hold.rst
    reload ctrl. n/a        route pass 1 n/a     n/a       n/a      n/a       191   n/a            eco_hold.rst
    eco trial N  e8d99f3*   ECO route    n/a     n/a       n/a      n/a       0     n/a            eco_hold.rst
+   eco trial 7  e8d99f3    ECO route    n/a     n/a       n/a      n/a       285   n/a            eco_hold.rst
+   1.1 rule off e8d99f3    ECO          +23.0   0         +9.2     0         0     n/a            release_1_1.rst
+   release 1.1  921d7a5    sign-off     +26.5   0         +11.5    0         0     5,581.9        release_1_1.rst
    ============ ========== ============ ======= ========= ======== ========= ===== ============== ===========================

@@ -281,8 +281,8 @@ and the release is the build without the change.
 Trial 7 ran trial 5 again on release 1.0's database with the rule taken
 off (commit e8d99f3, 2,237 changed cells, 6 threads). It stopped on the
 same pin after 1,365 s, in its third pass (2,430 and 285 violations after
-the first two), so neither the filler nor the clock rule causes
-``DRT-1231`` there:
+the first two), so the clock rule does not cause ``DRT-1231`` there. The
+filler kept in place (trial F) was not tried on that database:
 
 ::
 

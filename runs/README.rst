@@ -11,7 +11,7 @@ Each run that decided something has a row here and a record of its own.
 Figures are at the slow corner unless a column says otherwise. Hold is at
 the fast corner for the sign-off, scan order and correlation runs, and
 before the clock tree at slow for the placement run. ``signoff.csv`` holds the figures that
-``make signoff SIGNOFF_FLAGS=--record`` wrote in run release 1.0. The
+``make signoff SIGNOFF_FLAGS=--record`` wrote in run release 1.1. The
 eco trials ran the ECO stage of the commit named on the routed database
 of run full 2, trials 3 and 4 with the kept-wire variant that their
 record describes. Their DRC column is the router's count when it

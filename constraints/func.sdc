@@ -8,7 +8,14 @@ source /opt/signoff/sdc.tcl
 # ==========================================================================
 # Clock clk
 # ==========================================================================
-create_clock -name clk -period 1000 [get_ports clk]
+# Two grades: 1,000 ps (1,000 MHz) and 952 ps (1,050 MHz), on one layout.
+# The flow closes at 952 ps and sign-off times each grade with its own
+# period (specification, Clocks). CLOCK_PERIOD_PS comes from flow/config.mk
+# in the flow and from each mode's vars in sign-off.
+if {![info exists ::env(CLOCK_PERIOD_PS)]} {
+    error "func.sdc: CLOCK_PERIOD_PS is not set"
+}
+create_clock -name clk -period $::env(CLOCK_PERIOD_PS) [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
@@ -17,6 +24,15 @@ if {![info exists ::env(SCAN_ENABLE_FREE)]} {
     # Scan shift is off in functional operation. The flow sets SCAN_ENABLE_FREE
     # and leaves the enable free, so that the shift paths get hold repair.
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # The flow's repair sees only what sign-off times. Paths from scan_en
+    # have no setup check in the flow: in the functional mode sign-off holds
+    # scan_en at 0 (above), so these paths do not exist there, and the shift
+    # mode (constraints/shift.sdc) times them at 10,000 ps. Without this the
+    # flow repairs scan_en into every clock gate's test enable against a
+    # 400 ps input delay, -19.8 ps at 1,000 ps. Hold from scan_en and every
+    # shift path (Q to SI) stay timed, so hold repair still covers shift.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # ==========================================================================

@@ -26,6 +26,9 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# The flow closes the 1,050 MHz grade; constraints/func.sdc reads the
+# period from CLOCK_PERIOD_PS, and sign-off gives each grade its own.
+export CLOCK_PERIOD_PS  = 952
 export SDC_FILE         = $(PROJECT_DIR)/constraints/func.sdc
 export SCAN_ENABLE_FREE = 1
 
@@ -48,7 +51,7 @@ LEVELS                   ?= 4
 export VERILOG_TOP_PARAMS = LEVELS $(LEVELS)
 
 export CORNER                 = WC
-export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ABC_CLOCK_PERIOD_IN_PS = $(CLOCK_PERIOD_PS)
 
 # No stock adder map and no ABC pass inside synth, which give slow logic at
 # this size. ABC_AREA = 1 selects the ABC script that maps for delay.
@@ -59,17 +62,25 @@ export ABC_AREA       = 1
 # ==========================================================================
 # Floorplan
 # ==========================================================================
-export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/outline.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
 
-# Outline targets, read by outline.tcl and the floorplan check
+# Die and core of release 1.1 in um, no longer derived from the synthesized
+# area (specification, Faster grade). The south margin of 2.16 um is 8 rows
+# and 45 M4 tracks, so that macros on the row grid also have their pins on
+# M4 tracks; the west and east margins are 2.70 um.
+export DIE_AREA  = 0 0 181.602 145.260
+export CORE_AREA = 2.700 2.160 178.902 143.100
+
+# Every pin from release 1.1's pin placement, placed FIRM in the floorplan
+# step; the pin placer after global placement finds no pin left to place.
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+
+# Outline targets, read by the floorplan check: synthesized area over the
+# core at 53% +/- 1%, die and core 1.25 times wider than tall
 export FLOORPLAN_UTILIZATION = 53
 export FLOORPLAN_ASPECT      = 1.25
-
-# Ports on horizontal layers, since they sit on the west and east edges
-export PIN_LAYERS = M4 M6
 
 # Row keep-out around the macros
 export MACRO_ROWS_HALO_X = 1.08
@@ -80,10 +91,6 @@ export PLACE_DENSITY = 0.60
 # ==========================================================================
 # Placement
 # ==========================================================================
-export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
-export IO_PLACER_H          = $(PIN_LAYERS)
-export IO_PLACER_V          = M5
-export PLACE_PINS_ARGS      = -exclude top:* -exclude bottom:*
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/supply_connect.tcl
 

@@ -107,9 +107,3 @@ foreach column $columns {
     }
     set x [expr {$x + $macro_width}]
 }
-
-# ==========================================================================
-# Pins
-# ==========================================================================
-source [file join [file dirname [info script]] pins.tcl]
-place_pins -hor_layers $::env(PIN_LAYERS) -ver_layers M5 -exclude top:* -exclude bottom:*

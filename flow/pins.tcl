@@ -1,65 +1,59 @@
 # ==========================================================================
-# pins.tcl  Port sides and scan port positions
+# pins.tcl  Every pin where release 1.1 has it
 # ==========================================================================
-# Sourced by floorplan.tcl and again as PRE_IO_PLACEMENT_TCL, because the
-# pin placer runs once more after global placement and keeps no constraints.
-# Each scan port gets a short stretch of its edge, so that chain k can run
-# through the k-th band of flops from south to north.
+# Sourced as FOOTPRINT_TCL in the floorplan step. The pins come from
+# flow/pins.csv, the pin placement of release 1.1's abstract, so the
+# abstract's pins do not move when the netlist changes (specification,
+# Faster grade). The pins are FIRM, so the pin placer that ORFS runs after
+# global placement finds none to place.
 
 set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set table [file join [file dirname [info script]] pins.csv]
 
-# Signal ports of one edge, by name pattern
-proc ports_matching {block patterns} {
-    set names {}
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set name [$bterm getName]
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                lappend names $name
-                break
-            }
-        }
+proc dbu {um} {
+    return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set placed {}
+set stream [open $table]
+while {[gets $stream line] >= 0} {
+    if {[string match "#*" $line]} {
+        continue
     }
-    return [lsort -dictionary $names]
+    set fields [split $line ,]
+    if {[llength $fields] != 6} {
+        utl::error FLW 2 "pins: unparsed line in $table: $line"
+    }
+    lassign $fields name layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        utl::error FLW 3 "pins: $name of $table is no port of the block"
+    }
+    set tech_layer [$tech findLayer $layer]
+    if {$tech_layer eq "NULL"} {
+        utl::error FLW 4 "pins: no layer $layer for $name"
+    }
+    # The shape as in the table, to the database unit; the pin placer
+    # would snap an M6 pin's width to the manufacturing grid.
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $tech_layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    $bpin setPlacementStatus FIRM
+    lappend placed $name
 }
+close $stream
 
-set west_ports [ports_matching $block {clk rst_n req_* scan_en scan_in*}]
-set east_ports [ports_matching $block {result_* flush_* scan_out*}]
-
-set sided [llength [concat $west_ports $east_ports]]
-set count [llength [ports_matching $block *]]
-if {$sided != $count} {
-    utl::error FLW 1 "pins: only $sided of $count ports have an edge"
-}
-
-# Scan ports in eight bands, south to north, one chain a band
-set die      [$block getDieArea]
-set dbu      [$block getDbUnitsPerMicron]
-set die_low  [expr {double([$die yMin]) / $dbu}]
-set die_high [expr {double([$die yMax]) / $dbu}]
-set chains   $::env(SCAN_CHAINS)
-set band     [expr {($die_high - $die_low) / $chains}]
-
-set scan_ports {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set low  [format %.3f [expr {$die_low + ($chain + 0.4) * $band}]]
-    set high [format %.3f [expr {$die_low + ($chain + 0.6) * $band}]]
-    set_io_pin_constraint -pin_names "scan_in\[$chain\]"  -region left:$low-$high
-    set_io_pin_constraint -pin_names "scan_out\[$chain\]" -region right:$low-$high
-    lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-
-# Every other port by its edge
-foreach side {west east} {
-    set others($side) {}
-    foreach name [set ${side}_ports] {
-        if {$name ni $scan_ports} {
-            lappend others($side) $name
-        }
+# Every signal port has a row
+set missing {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
+        lappend missing [$bterm getName]
     }
 }
-set_io_pin_constraint -pin_names $others(west) -region left:*
-set_io_pin_constraint -pin_names $others(east) -region right:*
+if {[llength $missing] > 0} {
+    utl::error FLW 1 "pins: [llength $missing] ports have no row in $table: [lrange $missing 0 9]"
+}
+puts "pins: [llength $placed] pins placed from $table"

@@ -9,7 +9,10 @@
 # routes do, against under 2 ps for the scan inputs, so they get a
 # margin of their own. The scan inputs' hold checks are disabled for
 # this pass only.
-set scan_cells [get_lib_cells */SDFH*]
+set scan_cells [get_lib_cells -quiet */SDFH*]
+if {[llength $scan_cells] == 0} {
+    utl::error FLW 50 "route_hold: no scan flop cell SDFH* in the libraries"
+}
 set_disable_timing -from CLK -to SI $scan_cells
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(DATA_HOLD_SLACK_MARGIN) \

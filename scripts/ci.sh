@@ -1,6 +1,6 @@
 #!/bin/bash
 # ==========================================================================
-# ci.sh  Landing checks: function, four-state, flow to placement, scan
+# ci.sh  Landing checks: function, four-state, flow to placement, scan, pins
 # ==========================================================================
 # Every step runs, and the script fails if any step fails. The function
 # group and the flow run side by side, 4 and 8 threads.
@@ -48,6 +48,9 @@ step early     signoff run signoff/abelia_fim.toml --early \
 step xcheck    scripts/xcheck.sh
 step scan      make --no-print-directory scan_shift SCAN_ODB=build/flow/results/asap7/abelia_fim/base/3_place.odb
 step vt        make --no-print-directory check_vt VT_ODB=build/flow/results/asap7/abelia_fim/base/3_place.odb
+step pins      make --no-print-directory check_pins PINS_ODB=build/flow/results/asap7/abelia_fim/base/3_place.odb \
+  PINS_LEF="$out/place.lef"
+step moved_pin make --no-print-directory check_pins_case
 
 # Function group result
 start=$SECONDS

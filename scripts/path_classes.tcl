@@ -20,6 +20,14 @@ read_db $::env(PATHS_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# Parasitics first, so that the port budgets count from the mean clock
+# arrival with them
+switch -- $::env(PATHS_PARASITICS) {
+    placement      { estimate_parasitics -placement }
+    global_routing { global_route -allow_congestion; estimate_parasitics -global_routing }
+    default        { read_spef $::env(PATHS_PARASITICS) }
+}
+
 switch -- $::env(PATHS_MODE) {
     signoff { unset -nocomplain ::env(SCAN_ENABLE_FREE) }
     flow    { set ::env(SCAN_ENABLE_FREE) 1 }
@@ -28,12 +36,6 @@ switch -- $::env(PATHS_MODE) {
 set ::clock_tree_built 1
 source $::env(FUNCTIONAL_SDC)
 set_propagated_clock [all_clocks]
-
-switch -- $::env(PATHS_PARASITICS) {
-    placement      { estimate_parasitics -placement }
-    global_routing { global_route -allow_congestion; estimate_parasitics -global_routing }
-    default        { read_spef $::env(PATHS_PARASITICS) }
-}
 
 # Register group of a pin or port: the instance path with indices and bit
 # numbers folded, or the port's bus name

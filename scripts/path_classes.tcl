@@ -24,7 +24,12 @@ set_wire_rc -clock -layer M5
 # arrival with them
 switch -- $::env(PATHS_PARASITICS) {
     placement      { estimate_parasitics -placement }
-    global_routing { global_route -allow_congestion; estimate_parasitics -global_routing }
+    global_routing {
+        # The flow's layer adjustments, then a fresh global route
+        source $::env(PRE_GLOBAL_ROUTE_TCL)
+        global_route -allow_congestion
+        estimate_parasitics -global_routing
+    }
     default        { read_spef $::env(PATHS_PARASITICS) }
 }
 

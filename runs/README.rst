@@ -8,63 +8,70 @@ Runs
 ====
 
 Each run that decided something has a row here and a record of its own.
-Figures are at the slow corner unless a column says otherwise. Hold is at
-the fast corner for the sign-off, scan order and correlation runs, and
-before the clock tree at slow for the placement run. ``signoff.csv`` holds the figures that
-``make signoff SIGNOFF_FLAGS=--record`` wrote in run release 1.1. The
-eco trials ran the ECO stage of the commit named on the routed database
-of run full 2, trials 3 and 4 with the kept-wire variant that their
-record describes. Their DRC column is the router's count when it
-stopped. The scan order runs are the clock-tree stage on release 1.0's
-placed database, and the hold correlation and the later ECO trials read
-release 1.0's routed database. A commit with a star marks a run made
-with an earlier version of that commit's file (the first reorder by leaf
-alone, and trial 5's route session). Trials S1 and S2 ran scratch
-scripts that their record describes. Run 1.1 route's figures are the
-ECO stage's extracted ones before its repair, and run 1.1 sign-off is the
-same build after the ECO stage and the final stage, run by hand. Hold
-corr. 2 read run 1.1's routed database (its figures are that session's
-own extraction in ``func``), and the margin trial is the route
-stage's global routing and repair from run 1.1's clock-tree database.
-Eco trials F and N and the reload control ran on run 1.1 route's routed
-database, F with a scratch repair session that put the filler back and N
-with that session's database. Eco trial 7 read release 1.0's routed
-database. Run 1.1 rule off is the ECO stage of the release 1.1 build run
-with commit e8d99f3, whose figures are the stage's extracted ones after
-its route. Release 1.1 is that build with 921d7a5's flow, and its
-sign-off ran on commits 98bdf6a (record) and 73e4033 (release).
+Figures are at the slow corner unless a column says otherwise; hold is at
+the fast corner, except where a note says otherwise. ``signoff.csv``
+holds the figures that ``make signoff SIGNOFF_FLAGS=--record`` wrote in
+the run of the latest release. A commit with a star marks a run made with
+an earlier version of that commit's files. The notes under the table say
+what each marked run read or ran.
 
 .. table:: Runs
 
-   ============ ========== ============ ======= ========= ======== ========= ===== ============== ===========================
-   Run          Commit     Stage        WNS ps  TNS ps    Hold ps  Overflow  DRC   Area um2       Record
-   ============ ========== ============ ======= ========= ======== ========= ===== ============== ===========================
+   ============ ========== ============ ======= ========= ======== ========= ===== ============== =========================== ======
+   Run          Commit     Stage        WNS ps  TNS ps    Hold ps  Overflow  DRC   Area um2       Record                      Notes
+   ============ ========== ============ ======= ========= ======== ========= ===== ============== =========================== ======
    levels trial 2a28939    synthesis    n/a     n/a       n/a      n/a       n/a   4,381 (cells)  levels_trial.rst
-   place L4     9678f94    placement    +20.7   0         -12.3    n/a       n/a   4,679 (cells)  place_levels4.rst
+   place L4     9678f94    placement    +20.7   0         -12.3    n/a       n/a   4,679 (cells)  place_levels4.rst           1
    cts trials   526f2ef    clock tree   n/a     n/a       n/a      n/a       n/a   n/a            cts_balance.rst
    full 1       1ea2a0e    sign-off     +16.8   0         +4.2     0         0     5,849 (cells)  full_pass.rst
    full 2       6099f3e    sign-off     +25.5   0         +2.8     0         0     5,859 (cells)  full_pass.rst
    cell counts  6aad14b    synthesis    n/a     n/a       n/a      n/a       n/a   4,705 (cells)  levels_trial.rst
-   eco trial 1  ca447fc    ECO route    n/a     n/a       n/a      n/a       n/a   n/a            eco_hold.rst
-   eco trial 2  263727c    sign-off     +20.6   0         +10.2    0         16042 6,015 (cells)  eco_hold.rst
-   eco trial 3  f06c5ca    ECO route    n/a     n/a       n/a      n/a       409   n/a            eco_hold.rst
-   eco trial 4  f06c5ca    ECO route    n/a     n/a       n/a      n/a       528   n/a            eco_hold.rst
+   eco trial 1  ca447fc    ECO route    n/a     n/a       n/a      n/a       n/a   n/a            eco_hold.rst                5
+   eco trial 2  263727c    sign-off     +20.6   0         +10.2    0         16042 6,015 (cells)  eco_hold.rst                5
+   eco trial 3  f06c5ca    ECO route    n/a     n/a       n/a      n/a       409   n/a            eco_hold.rst                5,6
+   eco trial 4  f06c5ca    ECO route    n/a     n/a       n/a      n/a       528   n/a            eco_hold.rst                5,6
    release 1.0  f06c5ca    sign-off     +19.9   0         +10.4    0         0     6,025 (cells)  release.rst
-   scan order A 5a63ccb    clock tree   +5.2    0         +7.2     n/a       n/a   5,833.0        scan_order.rst
-   scan order B 660870c*   clock tree   +5.2    0         +9.1     n/a       n/a   5,566.9        scan_order.rst
-   scan order C 660870c    clock tree   +5.2    0         +8.4     n/a       n/a   5,513.9        scan_order.rst
-   hold corr.   9980d3e    analysis     +22.3   n/a       +2.8     n/a       n/a   n/a            hold_correlation.rst
-   eco trial S1 n/a        ECO route    n/a     n/a       n/a      n/a       0     n/a            eco_hold.rst
-   eco trial S2 n/a        ECO route    n/a     n/a       n/a      n/a       331   n/a            eco_hold.rst
-   eco trial 5  8e0428b*   ECO route    n/a     n/a       n/a      n/a       409   n/a            eco_hold.rst
-   1.1 route    811cf88    ECO repair   +18.1   0         +5.6     0         0     5,717.9        build_1_1.rst
-   1.1 sign-off 811cf88    sign-off     +17.7   0         +14.0    0         0     5,725.3        build_1_1.rst
-   hold corr. 2 811cf88    analysis     +12.8   n/a       +5.6     n/a       n/a   n/a            hold_margin.rst
-   margin trial 921d7a5    global route -19.8   -255.4    +11.3    0         n/a   5,573.4        hold_margin.rst
-   eco trial F  921d7a5*   ECO route    n/a     n/a       n/a      n/a       0     n/a            eco_hold.rst
-   reload ctrl. n/a        route pass 1 n/a     n/a       n/a      n/a       191   n/a            eco_hold.rst
-   eco trial N  e8d99f3*   ECO route    n/a     n/a       n/a      n/a       0     n/a            eco_hold.rst
-   eco trial 7  e8d99f3    ECO route    n/a     n/a       n/a      n/a       285   n/a            eco_hold.rst
-   1.1 rule off e8d99f3    ECO          +23.0   0         +9.2     0         0     n/a            release_1_1.rst
-   release 1.1  921d7a5    sign-off     +26.5   0         +11.5    0         0     5,581.9        release_1_1.rst
-   ============ ========== ============ ======= ========= ======== ========= ===== ============== ===========================
+   scan order A 5a63ccb    clock tree   +5.2    0         +7.2     n/a       n/a   5,833.0        scan_order.rst              2
+   scan order B 660870c*   clock tree   +5.2    0         +9.1     n/a       n/a   5,566.9        scan_order.rst              2,3
+   scan order C 660870c    clock tree   +5.2    0         +8.4     n/a       n/a   5,513.9        scan_order.rst              2
+   hold corr.   9980d3e    analysis     +22.3   n/a       +2.8     n/a       n/a   n/a            hold_correlation.rst        4
+   eco trial S1 n/a        ECO route    n/a     n/a       n/a      n/a       0     n/a            eco_hold.rst                7
+   eco trial S2 n/a        ECO route    n/a     n/a       n/a      n/a       331   n/a            eco_hold.rst                7
+   eco trial 5  8e0428b*   ECO route    n/a     n/a       n/a      n/a       409   n/a            eco_hold.rst                3,4,6
+   1.1 route    811cf88    ECO repair   +18.1   0         +5.6     0         0     5,717.9        build_1_1.rst               8
+   1.1 sign-off 811cf88    sign-off     +17.7   0         +14.0    0         0     5,725.3        build_1_1.rst               9
+   hold corr. 2 811cf88    analysis     +12.8   n/a       +5.6     n/a       n/a   n/a            hold_margin.rst             10
+   margin trial 921d7a5    global route -19.8   -255.4    +11.3    0         n/a   5,573.4        hold_margin.rst             11
+   eco trial F  921d7a5*   ECO route    n/a     n/a       n/a      n/a       0     n/a            eco_hold.rst                12
+   reload ctrl. n/a        route pass 1 n/a     n/a       n/a      n/a       191   n/a            eco_hold.rst                12
+   eco trial N  e8d99f3*   ECO route    n/a     n/a       n/a      n/a       0     n/a            eco_hold.rst                12
+   eco trial 7  e8d99f3    ECO route    n/a     n/a       n/a      n/a       285   n/a            eco_hold.rst                4,6
+   1.1 rule off e8d99f3    ECO          +23.0   0         +9.2     0         0     n/a            release_1_1.rst             13
+   release 1.1  921d7a5    sign-off     +26.5   0         +11.5    0         0     5,581.9        release_1_1.rst             14
+   ============ ========== ============ ======= ========= ======== ========= ===== ============== =========================== ======
+
+Notes:
+
+1. Hold before the clock tree, at the slow corner.
+2. The clock-tree stage on release 1.0's placed database.
+3. B ran the first reorder, by leaf alone; trial 5 an earlier route
+   session.
+4. Read release 1.0's routed database.
+5. The ECO stage of the commit named, on the routed database of run
+   full 2.
+6. DRC is the router's count when it stopped; trials 3 and 4 ran the
+   kept-wire variant that their record describes.
+7. Scratch scripts that the record describes.
+8. The ECO stage's extracted figures before its repair.
+9. The same build after the ECO stage and the final stage, run by hand.
+10. Read run 1.1's routed database; figures are that session's own
+    extraction in ``func``.
+11. The route stage's global routing and repair from run 1.1's clock-tree
+    database.
+12. On run 1.1 route's routed database: F with a scratch repair session
+    that put the filler back, N with that session's database.
+13. The ECO stage of the release 1.1 build run with commit e8d99f3;
+    figures are the stage's extracted ones after its route.
+14. The build with 921d7a5's flow; its sign-off ran on commits 98bdf6a
+    (record) and 73e4033 (release).
+

@@ -62,6 +62,7 @@ set period $::env(CLOCK_PERIOD_PS)
 set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
 set failing 0
+set total 0.0
 foreach path $paths {
     set slack [get_property $path slack]
     set start [lindex [group_of [get_property $path startpoint]] 0]
@@ -74,12 +75,13 @@ foreach path $paths {
     incr count($key)
     set worst($key) [expr {min($worst($key), $slack)}]
     incr failing
+    set total [expr {$total + $slack}]
 }
 
 set out [open $::env(PATHS_REPORT) w]
 puts $out "# path_classes: $::env(PATHS_ODB), $::env(PATHS_MODE) constraints, period $period ps, slow corner, parasitics $::env(PATHS_PARASITICS)"
-puts $out [format "# %d failing endpoints in %d classes; WNS %.1f ps" $failing [array size count] \
-    [expr {1e12 * [sta::worst_slack_cmd max]}]]
+puts $out [format "# %d failing endpoints in %d classes; WNS %.1f ps, TNS %.1f ps" $failing [array size count] \
+    [expr {1e12 * [sta::worst_slack_cmd max]}] $total]
 puts $out "# endpoints  worst_ps  capture (pin) <- launch"
 foreach key [lsort -command {apply {{a b} {upvar #0 worst worst; expr {$worst($a) < $worst($b) ? -1 : 1}}}} [array names count]] {
     puts $out [format "%6d  %8.1f  %s" $count($key) $worst($key) $key]

@@ -67,7 +67,7 @@ ECO_IN       = $(STAMPS)/route flow/eco.tcl flow/global_route.tcl
 FINAL_IN     = $(STAMPS)/eco flow/layer_rc.tcl flow/final_timing.tcl flow/stage_report.tcl
 
 .PHONY: all platform synth floorplan place cts route eco final views picture cell_counts check_withdrawn check_floorplan check_cases \
-        check_vt check_ir_sources scan_shift check_pins check_pins_case path_classes check_views hold_cells early signoff clean_flow
+        check_vt check_ir_sources scan_shift check_pins check_pins_case path_classes clock_figures check_views hold_cells early signoff clean_flow
 
 all: place
 
@@ -236,6 +236,17 @@ path_classes:
 	    RUN_SCRIPT=$(CURDIR)/scripts/path_classes.tcl RUN_LOG_NAME_STEM=path_classes run >/dev/null
 	@test -s $(PATHS_REPORT) || { echo "path_classes: no report written"; exit 1; }
 	@cat $(PATHS_REPORT)
+
+# Insertion delay and output arrival spread of the final database, one
+# session a corner (scripts/clock_figures.tcl)
+clock_figures:
+	@rm -f $(WORK)/clock_figures_*.txt
+	for corner in slow fast; do \
+	    $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=$$corner CLOCK_FIGURES_REPORT=$(WORK)/clock_figures_$$corner.txt \
+	        RUN_SCRIPT=$(CURDIR)/scripts/clock_figures.tcl RUN_LOG_NAME_STEM=clock_figures_$$corner run >/dev/null; \
+	    test -s $(WORK)/clock_figures_$$corner.txt || { echo "clock_figures: no report for $$corner"; exit 1; }; \
+	done
+	@cat $(WORK)/clock_figures_slow.txt $(WORK)/clock_figures_fast.txt
 
 # Hand-off views read back against the routed block
 check_views:

@@ -32,6 +32,9 @@ for tool in signoff openroad yosys verilator iverilog jq klayout; do
   command -v "$tool" >/dev/null || { echo "FAIL  tool $tool not found"; echo "0 passed, 1 failed"; exit 1; }
 done
 
+# Both grades' configurations read
+step configs   bash -c 'signoff validate signoff/abelia_fim.toml && signoff validate signoff/abelia_fim_1050.toml'
+
 # Function group, in the background
 (
   signoff run signoff/abelia_fim.toml --only lock,design,bench,coverage,mutants \

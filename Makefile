@@ -131,8 +131,10 @@ ECO_RUN = RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1) ECO_P
 ECO_PRE = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(call ECO_RUN,extract); $(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(call ECO_RUN,repair)
 
 # A route that keeps the untouched wires can stop on a pin without access
-# (DRT-1231), and the stage then routes every net again.
-ECO_ROUTE = $(call ECO_RUN,route) || $(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(call ECO_RUN,reroute)
+# (DRT-1231). The stage then clears the wires at and around such pins and
+# routes again, twice at most, and last routes every net again.
+ECO_ROUTE = $(call ECO_RUN,route) || $(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(call ECO_RUN,repin1) || \
+            $(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(call ECO_RUN,repin2) || $(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(call ECO_RUN,reroute)
 
 eco: route
 	$(call hashed,eco,$(ECO_IN),ECO,$(DONT_USE),5_4_eco.odb,$(ECO_ROUTE),$(ECO_PRE))

@@ -175,13 +175,77 @@ if {$part eq "repair"} {
 # ==========================================================================
 # Routing of the touched nets
 # ==========================================================================
-# ECO_PART route keeps every other net's wires. The Makefile runs ECO_PART
-# reroute in a fresh session when that fails, which routes every net again
-# on its guides.
+# ECO_PART route keeps every other net's wires. When that route stops on a
+# pin without an access point (DRT-1231), the Makefile runs ECO_PART repin1
+# and then repin2 in fresh sessions: each destroys the wires of the nets
+# at every such pin that the earlier attempts' logs name, and of the nets
+# of the cells within 2 um of it, and routes again with the other wires
+# kept. The last fall-back, ECO_PART reroute, routes every net again on
+# its guides.
 load_design 5_4_eco_placed.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block  [ord::get_db_block]
 set report [open [file join $reports 5_4_eco.rpt] a]
+
+if {[string match repin* $part]} {
+    set logs [list [file join $::env(LOG_DIR) 5_4_eco_route.log]]
+    for {set attempt 1} {"repin$attempt" ne $part} {incr attempt} {
+        if {$attempt > 9} {
+            error "eco: unknown part $part"
+        }
+        lappend logs [file join $::env(LOG_DIR) 5_4_eco_repin$attempt.log]
+    }
+    set pins {}
+    foreach log $logs {
+        if {![file exists $log]} {
+            error "eco: $part needs the log $log"
+        }
+        set channel [open $log]
+        foreach line [split [read $channel] \n] {
+            if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+                lappend pins $pin
+            }
+        }
+        close $channel
+    }
+    set pins [lsort -unique $pins]
+    if {[llength $pins] == 0} {
+        error "eco: the failed routes' logs name no pin without an access point"
+    }
+    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+    set cleared {}
+    foreach pin $pins {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco: no instance for the pin $pin"
+        }
+        set box [$inst getBBox]
+        foreach other [$block getInsts] {
+            set near [$other getBBox]
+            if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin ||
+                [$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} {
+                continue
+            }
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                lappend cleared [$net getName]
+            }
+        }
+    }
+    set cleared [lsort -unique $cleared]
+    puts $report "route with kept wires stopped on [llength $pins] pins without access: [join $pins {, }]; $part destroyed the wires of [llength $cleared] nets at and around them"
+    set channel [open $nets_file a]
+    foreach name $cleared {
+        puts $channel $name
+    }
+    close $channel
+}
 
 if {$part eq "reroute"} {
     puts $report "route with kept wires failed, every signal net routed again"
@@ -226,7 +290,7 @@ foreach name $rerouted {
     puts $report "  $name"
 }
 
-if {$part eq "route"} {
+if {$part eq "route" || [string match repin* $part]} {
     set routed [dict create]
     set channel [open $wires_file]
     while {[gets $channel line] >= 0} {

@@ -12,8 +12,9 @@ it and had only the requirements and the plan. Each fault below was shown
 with a failing case. The plan was fixed as the table says, and the
 specification and the interface document carry the fixes. A second review
 of the plan, made while the layout was closed, added R9 to R11, and the
-work on the layout's second release added R12 to R14. The bench
-runs are named by their ``+test`` argument.
+work on the layout's second release added R12 to R16. The review of the
+plan's faster grade added G1 to G3. The bench runs are named by their
+``+test`` argument.
 
 1. Findings
 ===========
@@ -92,6 +93,25 @@ The findings, their fixes and their cover are listed below.
                  tree's double-spacing rule at the rails, so  it, which cost 2.4 ps of hold. Listed open.  untouched nets changed, 29.6 min
                  the router reroutes them and their
                  neighbours.
+   G1   high     The flow derived the die from the            The die and core of release 1.1 are given to run 1.2 build 1: check_floorplan (die
+                 synthesized area (divided by 0.53, rounded   the flow as numbers, and every pin is placed 181.60 x 145.26, 52.9% at the floorplan);
+                 to row pairs), and the pin placer chose the  from release 1.1's pin placement             ``make check_pins``: 697 pins of the built
+                 pins after each placement. Below about 4,683 (``flow/pins.csv``, placed fixed in the      abstract equal release 1.1's; ``make
+                 or above about 4,783 um2 of cells the die    floorplan step). The floorplan check still   check_pins_case`` fails on a pin moved by
+                 moves by a row pair and fails the locked     holds the synthesized area to 53% plus or    0.192 um; outline goals at sign-off of
+                 outline goal, and the pins moved with every  minus 1% of the core.                        both grades
+                 netlist.
+   G2   medium   The flow timed ``scan_en`` as a functional   The flow's constraints give paths from       the 952 ps path classes of run 1.2 build
+                 input (400 ps after the clock) into every    ``scan_en`` no setup check (sign-off holds   1's global route: the same with the flow's
+                 clock gate's test enable: -19.8 ps at 1,000  it at 0 in ``func`` and times it in          and with sign-off's constraints, no
+                 ps, near -68 ps at 952 ps, the flow's worst, ``shift``); hold from ``scan_en`` and every  ``scan_en`` class; shift hold at sign-off
+                 drawing repair onto paths that sign-off      shift path stay timed.                       +12.0 ps at FF (run 1.2 build 2)
+                 never times at the functional clock.
+   G3   medium   The merge latency has no cycle to spare      The grade's locked limits hold lookup        the grade's goals at sign-off: 14, 823 and
+                 (823). A fix for the merge enables that adds latency to 14, merge to 823 and flush to 766 766 cycles in run 1.2 build 2, goals
+                 a register to each pass gives 826 and would  cycles. No RTL change was made: the flow     passed in both configurations
+                 pass the bench and the 1,000 MHz limits,     closes 952 ps without one.
+                 which bound only the lookup latency, at 22.
    ==== ======== ============================================ ============================================ ==========================================
 
 The budget review also put the one-cycle probe loop at about 780 ps at the

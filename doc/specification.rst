@@ -563,8 +563,10 @@ scan links on one leaf net under 2 ps worse than the estimate for 95% of
 them, and links across clock branches up to 10 ps worse. After detailed
 routing an ECO stage repairs slew, with a 15% margin, setup to 22 ps and
 hold to 12 ps, on extracted parasitics at both corners. It routes the nets that it
-touched and keeps every other wire, or routes every net again when that
-route fails.
+touched and keeps every other wire. When that route stops on a pin
+without an access point, it destroys the wires of the nets of the cells
+within 2 um of each such pin and routes again with the other wires kept,
+twice at most, and last routes every net again.
 
 The block is one flat level, so its sign-off timing is its flat timing.
 

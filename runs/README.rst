@@ -48,6 +48,14 @@ what each marked run read or ran.
    eco trial 7  e8d99f3    ECO route    n/a     n/a       n/a      n/a       285   n/a            eco_hold.rst                4,6
    1.1 rule off e8d99f3    ECO          +23.0   0         +9.2     0         0     n/a            release_1_1.rst             13
    release 1.1  921d7a5    sign-off     +26.5   0         +11.5    0         0     5,581.9        release_1_1.rst             14
+   1.1 at 952   71b4533    analysis     -21.5   -490.8    n/a      n/a       n/a   n/a            grade_1050.rst              15
+   952 cts      d22d8bd*   clock tree   +7.3    0         +9.7     n/a       n/a   5,550.6        grade_1050.rst              16
+   952 grt      d22d8bd*   global route +5.2    0         +11.2    0         n/a   5,590.7        grade_1050.rst              16
+   952 unrep.   d22d8bd*   clock tree   -66.5   -404.0    n/a      n/a       n/a   n/a            grade_1050.rst              17
+   split 1      d22d8bd*   clock tree   +5.3    0         +7.9     n/a       n/a   5,603.6        grade_1050.rst              18
+   split 2      d22d8bd*   clock tree   +6.6    0         +8.5     n/a       n/a   5,612.8        grade_1050.rst              18
+   1.2 build 1  d22d8bd    ECO          +4.3    0         +10.6    0         0     5,597.3        grade_1050.rst              19
+   1.2 build 2  977655d    sign-off     +5.3    0         +10.7    0         0     5,597.3        grade_1050.rst              20
    ============ ========== ============ ======= ========= ======== ========= ===== ============== =========================== ======
 
 Notes:
@@ -74,4 +82,23 @@ Notes:
     figures are the stage's extracted ones after its route.
 14. The build with 921d7a5's flow; its sign-off ran on commits 98bdf6a
     (record) and 73e4033 (release).
+15. Release 1.1's final database and SPEF timed at 952 ps by
+    ``make path_classes``, slow corner only, no hold.
+16. Trial g952: the flow of d22d8bd with an earlier ``flow/pins.tcl``
+    (203 M6 pins 1 nm wider); detailed routing stopped by hand.
+17. Trial g952n: g952's placed database, the clock-tree stage with a
+    scratch copy of ``flow/cts_repair.tcl`` that wrote the database before
+    repair; figures before the stage's repair.
+18. Clock gates split by a scratch script (1: at most 24 registers, on
+    g952's placed database; 2: at most 64, after global placement, from
+    synthesis).
+19. The clean build of d22d8bd: the kept-wire ECO route stopped on
+    DRT-1231 and the fall-back routed every net again; figures are the
+    ECO stage's extracted ones after its route. Sign-off's timing group
+    failed on slew (15 pins over 0.32 ns at SS) and on one clock pin; not
+    signed off.
+20. Build 1's folder copied and ``make views`` run with 977655d, so that
+    the ECO and final stages ran again. Sign-off at 952 ps
+    (``abelia_fim_1050``); at 1,000 ps setup reads +53.3 ps. Both failed
+    ``electrical`` and ``clocks``; not signed off.
 

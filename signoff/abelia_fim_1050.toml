@@ -15,3 +15,8 @@ vars = { CLOCK_PERIOD_PS = "952" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# Power at the grade's period: the bench takes the first +period_ns it is
+# given, so this one comes before the 1.0 ns that sign-off appends
+[power]
+workload = "test=workload +period_ns=0.952"

@@ -56,6 +56,7 @@ what each marked run read or ran.
    split 2      d22d8bd*   clock tree   +6.6    0         +8.5     n/a       n/a   5,612.8        grade_1050.rst              18
    1.2 build 1  d22d8bd    ECO          +4.3    0         +10.6    0         0     5,597.3        grade_1050.rst              19
    1.2 build 2  977655d    sign-off     +5.3    0         +10.7    0         0     5,597.3        grade_1050.rst              20
+   estimate tr. 977655d*   ECO          -6.3    n/a       +9.0     0         0     n/a            grade_1050.rst              21
    ============ ========== ============ ======= ========= ======== ========= ===== ============== =========================== ======
 
 Notes:
@@ -101,4 +102,7 @@ Notes:
     the ECO and final stages ran again. Sign-off at 952 ps
     (``abelia_fim_1050``); at 1,000 ps setup reads +53.3 ps. Both failed
     ``electrical`` and ``clocks``; not signed off.
+21. Build 2's folder with a scratch ``flow/eco.tcl`` (placement estimate
+    before the SPEF, clock pin buffers); the ECO stage's extracted figures
+    after its route; sign-off not run.
 

@@ -188,9 +188,8 @@ destroyed the wires of 220 nets of the cells within 2 um of it and routed
 521 nets clean in 1,720 s, keeping the wires of 41,682 nets (108 others
 changed by the router). Figures after the route: setup +5.3 ps at SS,
 hold +12.0 ps at FF. The worst path runs from the merge key slots
-through ``net9126``, a 58-load net driven by a BUFx24 that the ECO had
-destroyed and routed again because one load was resized: its wire adds
-148 ps. ``make clock_figures``: mean clock arrival 292.8 ps at SS (267.7
+through ``net9126``, a 58-load net driven by a BUFx24 that the ECO
+stage's slew repair added: its wire adds 148 ps (section 5). ``make clock_figures``: mean clock arrival 292.8 ps at SS (267.7
 to 333.0) and 178.5 ps at FF (162.8 to 206.2); a derated early arrival at
 an output lies up to 70.6 ps (SS) and 45.6 ps (FF) before the late one
 without derates (release 1.1 at SS: 292.0 ps, 59.9 ps). ``make
@@ -224,10 +223,44 @@ working tree, not committed):
 ``u_run_former.g_slot[0].payload[23]`` at 75.4 ps at TT against 60: the
 tree builder hung it 77 um from a BUFx12f, and the clock-tree stage's
 slew repair upsizes only BUFx8 drivers. Both are the flow's: the first
-comes from the ECO stage's rule of destroying every net on a changed
-cell, the second from the clock tree. ``record`` has no row for
+comes from the ECO stage's repair (section 5), the second from the clock
+tree. ``record`` has no row for
 the new layout. The 1,050 MHz configuration's power check needs the
 workload at 952 ps; its configuration now passes
 ``+period_ns=0.952`` ahead of the period that sign-off appends, and
 ``signoff run --only power,ir`` of that configuration on build 2 then
 passed: 87.7 mW (macros 73.6 mW) and 1.91% of IR drop at 1,050 MHz.
+
+5. Cause of the slew misses and the setup loss
+==============================================
+
+``net9126`` is driven by ``wire9127``, a BUFx24 that the ECO stage's own
+slew repair (``repair_design``) inserted: 12 buffers in 7 nets. The ECO's
+repair session reads the extracted SPEF but never sets up a parasitics
+estimate, so the resizer timed every net that it added or changed with
+wire-load models, which ASAP7 does not have (``EST-0027 no estimated
+parasitics. Using wire load models``, three times in build 2's repair log
+and twice in release 1.1's). The new 58-load net was thus timed with no
+wire: the repair read +23.9 ps, and the routed net adds 148 ps on the
+worst path and slews up to 0.353 ns. The kept-wire route is not the
+cause; build 1's full reroute and build 2's repin gave the same +4.3 and
++5.3 ps. The fix is to call ``estimate_parasitics -placement`` before
+the SPEF is read in the repair session, so that added and changed nets
+get the placement estimate and routed nets keep their extracted values.
+
+The clock pin at 75.4 ps is the tree builder's: in the clock-tree
+database already, ``u_run_former.g_slot[0].payload[23]`` hangs on a
+level-4 net of 6 loads whose BUFx12f sits 77 um away. The clock-tree
+stage upsizes only BUFx8 drivers of pins over 60 ps at SS, so it left
+this one.
+
+Trial of that fix (run estimate trial). Build 2's folder copied, and a
+scratch ``flow/eco.tcl`` with ``estimate_parasitics -placement`` before
+the SPEF and a BUFx4 beside each register clock pin over 60 ps at SS (one
+was buffered); only the ECO and final stages ran. The repair session gave
+no ``EST-0027``, read +22.5 ps after its setup repair and changed 118
+cells (250 nets). The kept-wire route stopped on the same pin, and
+``repin1`` routed clean in 1,807 s. After the route the stage's
+extraction read setup -6.3 ps at SS and hold +9.0 ps at FF, worse than
+build 2. The estimate alone therefore does not close the grade, and
+sign-off was not run on this trial. Not kept; the patch is not committed.

@@ -128,13 +128,16 @@ route: cts
 # that the database was written.
 ECO_RUN = RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1) ECO_PART=$(1) run
 
-ECO_PRE = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(call ECO_RUN,extract); $(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(call ECO_RUN,repair)
+# One ECO session through ORFS
+ECO_STEP = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(call ECO_RUN,$(1))
+
+ECO_PRE = $(call ECO_STEP,extract); $(call ECO_STEP,repair)
 
 # A route that keeps the untouched wires can stop on a pin without access
 # (DRT-1231). The stage then clears the wires at and around such pins and
 # routes again, twice at most, and last routes every net again.
-ECO_ROUTE = $(call ECO_RUN,route) || $(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(call ECO_RUN,repin1) || \
-            $(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(call ECO_RUN,repin2) || $(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(call ECO_RUN,reroute)
+# The hashed macro puts ORFS ahead of the first session itself.
+ECO_ROUTE = $(call ECO_RUN,route) || $(call ECO_STEP,repin1) || $(call ECO_STEP,repin2) || $(call ECO_STEP,reroute)
 
 eco: route
 	$(call hashed,eco,$(ECO_IN),ECO,$(DONT_USE),5_4_eco.odb,$(ECO_ROUTE),$(ECO_PRE))

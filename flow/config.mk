@@ -112,8 +112,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -root_buf BUFx12f_ASAP7_75t_L \
                   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
-# Repair margins in ps, also used after global routing
-export SETUP_SLACK_MARGIN = 5
+# Repair margins in ps, also used after global routing. Detailed routing
+# took 21 ps of setup slack against the global routes at 952 ps (run 1.2
+# build 1: +5.3 ps at global route, -15.7 ps extracted before the ECO),
+# so setup repair aims 30 ps above the period.
+export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN  = 10
 
 # ==========================================================================

@@ -84,6 +84,11 @@ if {$part eq "repair"} {
     source [file join [file dirname [info script]] global_route.tcl]
     set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
         -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    # Nets that the repair adds or changes are timed with the placement
+    # estimate. Without one set up first, the resizer fell back to wire
+    # load models (EST-0027), which the kit does not have, and timed them
+    # with no wire. The extracted parasitics stand for every other net.
+    estimate_parasitics -placement
     foreach corner {slow fast} {
         read_spef -corner $corner $before_spef
     }
@@ -114,9 +119,33 @@ if {$part eq "repair"} {
         dict set status [$inst getName] [$inst getPlacementStatus]
     }
 
+    # Register clock pins over 60 ps at slow get a buffer beside the
+    # register: sign-off holds clock pins to 60 ps at typical, and the tree
+    # builder hung a register 77 um from its BUFx12f driver, which the
+    # clock-tree stage's placement estimate does not show.
+    global_route -start_incremental
+    set clock_slew_limit 60
+    set dbu [$block getDbUnitsPerMicron]
+    set clock_buffers 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/CLK]
+        if {[get_property $pin slew_max_rise] <= $clock_slew_limit} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name clkslew_$clock_buffers -net_name clkslew_net_$clock_buffers
+        puts $report [format "clock pin buffer: %s/CLK %.1f ps" [$inst getName] [get_property $pin slew_max_rise]]
+        incr clock_buffers
+    }
+    puts $report "clock pin buffers: $clock_buffers"
+
     # The new wires lengthen some nets, so slew and capacitance keep a
     # 15% margin
-    global_route -start_incremental
     repair_design -slew_margin 15 -cap_margin 15
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
     slack_lines $report setup
@@ -188,11 +217,11 @@ set block  [ord::get_db_block]
 set report [open [file join $reports 5_4_eco.rpt] a]
 
 if {[string match repin* $part]} {
+    if {![regexp {^repin([1-9])$} $part -> this_attempt]} {
+        error "eco: unknown part $part"
+    }
     set logs [list [file join $::env(LOG_DIR) 5_4_eco_route.log]]
-    for {set attempt 1} {"repin$attempt" ne $part} {incr attempt} {
-        if {$attempt > 9} {
-            error "eco: unknown part $part"
-        }
+    for {set attempt 1} {$attempt < $this_attempt} {incr attempt} {
         lappend logs [file join $::env(LOG_DIR) 5_4_eco_repin$attempt.log]
     }
     set pins {}

@@ -131,15 +131,16 @@ if {$part eq "repair"} {
         if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
             continue
         }
-        set pin [get_pins [$inst getName]/CLK]
-        if {[get_property $pin slew_max_rise] <= $clock_slew_limit} {
+        set pin  [get_pins [$inst getName]/CLK]
+        set slew [get_property $pin slew_max_rise]
+        if {$slew <= $clock_slew_limit} {
             continue
         }
         lassign [$inst getLocation] x y
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name clkslew_$clock_buffers -net_name clkslew_net_$clock_buffers
-        puts $report [format "clock pin buffer: %s/CLK %.1f ps" [$inst getName] [get_property $pin slew_max_rise]]
+        puts $report [format "clock pin buffer: %s/CLK at %.1f ps" [$inst getName] $slew]
         incr clock_buffers
     }
     puts $report "clock pin buffers: $clock_buffers"
@@ -151,13 +152,28 @@ if {$part eq "repair"} {
     slack_lines $report setup
     repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
-    # Only new and resized cells move
+    # Only new and resized cells move. A cell swapped to another threshold
+    # voltage of the same kind keeps its place and its nets keep their
+    # wires: the kit's L and SL views differ only in the implant layer, so
+    # every pin is where it was.
     set changed {}
+    set swapped {}
     foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        set name   [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $masters $name]} {
             lappend changed $inst
-        } elseif {![$inst isFixed]} {
+            continue
+        }
+        set old [dict get $masters $name]
+        if {$old ne $master} {
+            if {[regsub {_ASAP7_75t_S?L$} $old {}] ne [regsub {_ASAP7_75t_S?L$} $master {}]} {
+                lappend changed $inst
+                continue
+            }
+            lappend swapped $inst
+        }
+        if {![$inst isFixed]} {
             $inst setPlacementStatus LOCKED
         }
     }
@@ -170,6 +186,12 @@ if {$part eq "repair"} {
     }
     check_placement
     global_connect
+
+    puts $report "threshold swaps, wires kept: [llength $swapped]"
+    foreach inst $swapped {
+        set name [$inst getName]
+        puts $report [format "  %-40s %-26s %s" $name [dict get $masters $name] [[$inst getMaster] getName]]
+    }
 
     # Nets on the changed cells lose their wires and get new guides
     puts $report "changed cells: [llength $changed]"

@@ -105,10 +105,10 @@ The findings, their fixes and their cover are listed below.
                  input (400 ps after the clock) into every    ``scan_en`` no setup check (sign-off holds   1's global route: the same with the flow's
                  clock gate's test enable: -19.8 ps at 1,000  it at 0 in ``func`` and times it in          and with sign-off's constraints, no
                  ps, near -68 ps at 952 ps, the flow's worst, ``shift``); hold from ``scan_en`` and every  ``scan_en`` class; shift hold at sign-off
-                 drawing repair onto paths that sign-off      shift path stay timed.                       +12.0 ps at FF (run 1.2 build 2)
+                 drawing repair onto paths that sign-off      shift path stay timed.                       +10.2 ps at FF (run 1.2 build 3)
                  never times at the functional clock.
    G3   medium   The merge latency has no cycle to spare      The grade's locked limits hold lookup        the grade's goals at sign-off: 14, 823 and
-                 (823). A fix for the merge enables that adds latency to 14, merge to 823 and flush to 766 766 cycles in run 1.2 build 2, goals
+                 (823). A fix for the merge enables that adds latency to 14, merge to 823 and flush to 766 766 cycles in run 1.2 build 3, goals
                  a register to each pass gives 826 and would  cycles. No RTL change was made: the flow     passed in both configurations
                  pass the bench and the 1,000 MHz limits,     closes 952 ps without one.
                  which bound only the lookup latency, at 22.

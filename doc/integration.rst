@@ -8,11 +8,14 @@ Abelia-FIM integration notes
 =============================
 
 The Abelia-FIM slice is a routed hard block of 181.60 um by 145.26 um in
-ASAP7, closed at 1.0 GHz at SS (0.63 V, 100 C). The controller places four
-of them, each owning a quarter of the fingerprint space, and times them
-flat or from the views below. Figures name their run in the runs table of
-the repository. Unless a sentence says otherwise they come from run
-release 1.1, the release of the block.
+ASAP7 at SS (0.63 V, 100 C), in two grades on one layout: 1,000 MHz and
+1,050 MHz (952 ps). The layout is closed at 952 ps and signed off under
+each grade's limits. The controller places four of them, each owning a
+quarter of the fingerprint space, and times them flat or from the views
+below. Figures name their run in the runs table of the repository.
+Unless a sentence says otherwise they come from run 1.2 build 3, the
+layout of release 1.2. Outline, pins, supplies, function and latencies
+are those of release 1.1.
 
 1. Views
 ========
@@ -43,7 +46,9 @@ top. The session reads the final database and SPEF and the functional
 constraints with propagated clocks, but without the SDC's driving cells
 and loads, since a driving cell on ``clk`` would be counted into every
 arc and an output load into every clock-to-output delay. The top brings
-its own drivers and loads.
+its own drivers and loads. The constraints are the flow's, at 952 ps; the
+models' arcs (setup, hold, clock-to-output and the clock tree's) do not
+depend on the period, so one pair serves both grades.
 
 The models leave three things to the top, which times the slices flat or
 adds margin for them.
@@ -53,8 +58,9 @@ adds margin for them.
   setup and hold arcs are 18 to 36 ps optimistic and the fast model's 11
   to 22 ps (run full 2).
 - Each output has one clock-to-output arc, the late one. The block's
-  early arrival is up to 36.4 ps earlier at SS and 22.1 ps at
-  FF (release 1.1), so hold at the receiving register must be checked flat or
+  early arrival is up to 45.8 ps earlier at SS and 30.7 ps at FF
+  (``make check_views`` on run 1.2 build 3; release 1.1: 36.4 and
+  22.1 ps), so hold at the receiving register must be checked flat or
   with that margin.
 - The supplies ``VDD`` and ``VSS`` appear in the Liberty views as plain
   input pins.
@@ -89,8 +95,10 @@ kit's or its own contents change.
 
 Every signal pin is on the west or east edge, on M4 or M6. The table
 gives each pin group with the budget that it was closed against. Budgets
-are the time left to the controller in a 1,000 ps cycle, counted from the
-mean clock arrival at the block's registers (section 3).
+are the time left to the controller in the cycle, counted from the mean
+clock arrival at the block's registers (section 3). They are the same
+number of picoseconds in both grades, so at 1,050 MHz the block's share
+of each port path is 48 ps shorter than at 1,000 MHz.
 
 .. table:: Pins
 
@@ -133,28 +141,31 @@ as the mean arrival from the pin, is given below.
 
 .. table:: Clock insertion delay
 
-   ======== ============= ======================== ======== ============
+   ======== ============= ======================== ======== ===============
    Corner   Mean arrival  Registers and macros     Skew     Run
-   ======== ============= ======================== ======== ============
-   SS       292 ps        242 to 349 ps            60 ps    release 1.1
-   FF       178 ps        147 to 212 ps            n/a      release 1.1
-   ======== ============= ======================== ======== ============
+   ======== ============= ======================== ======== ===============
+   SS       286 ps        261 to 334 ps            74 ps    run 1.2 build 3
+   FF       176 ps        161 to 211 ps            n/a      run 1.2 build 3
+   ======== ============= ======================== ======== ===============
 
 The constraints count the port budgets from that mean arrival. They
 assume that the controller's registers on each port are clocked at the
 same time as the block's registers, so the controller's tree must reach
 the block's ``clk`` pin the insertion delay earlier than those registers,
-292 ps at SS and 178 ps at FF. A tree balanced to the pin instead clocks
+286 ps at SS and 176 ps at FF. A tree balanced to the pin instead clocks
 the block's registers that much late, which takes the same time from
 every output budget and gives it to the inputs. The port registers may
-sit up to 50 ps from the mean (19.1 ps in release 1.1).
+sit up to 50 ps from the mean at 1,000 MHz and 47.6 ps at 1,050 MHz
+(19.6 ps in run 1.2 build 3, 19.1 ps in release 1.1). One register,
+``u_run_former.g_slot[0].payload[23]``, has a BUFx4 of its own beside its
+clock pin, which the tree builder had hung 77 um from its driver.
 
 The Liberty views carry the insertion delay in two ways. Each input's
 setup and hold arc and each clock-to-output arc is timed from the
 ``clk`` pin through the block's own tree, so a top that times with the
 views sees the ports as they are whatever its tree does. The ``clk`` pin
-also has ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (236
-and 308 ps at SS, 148 and 193 ps at FF, rising, without derating), from
+also has ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (234
+and 323 ps at SS, 150 and 207 ps at FF, rising, without derating), from
 which a tree builder that reads them can balance the block's registers
 with the controller's. The views are written without a driving cell on
 ``clk``, so the controller's own clock buffer adds its delay once, at the
@@ -173,7 +184,7 @@ the earliest. The memories keep their contents but are not used after reset
 
 The block has full scan in eight chains from ``scan_in[7:0]`` to
 ``scan_out[7:0]``. Chains 3 and 7 hold 792 flops and the others 791
-(release 1.1). The kit's SDFH scan flop has only an inverted output, so
+(run 1.2 build 3, as in release 1.1). The kit's SDFH scan flop has only an inverted output, so
 the chains of 791 flops invert and those of 792 do not.
 ``scan_en`` must be held low in functional operation, where sign-off sets
 it by case analysis. In shift mode ``scan_en`` is high and ``clk`` runs at
@@ -193,11 +204,13 @@ was checked.
 
 The static drop limit of 3% of the supply on each rail is the block's own
 share, from the feed points to the cells. The drop in the controller's
-grid up to those points adds to it. The block read 1.64% on VDD and
-1.82% on VSS. Power at the activity of the bench's workload run is
-83.6 mW at TT, of which 70.1 mW is the twelve macros. The macro
-figure rests on the kit's abstract model at 3 mW each, one access a
-cycle, and is an estimate, as is the drop that it causes.
+grid up to those points adds to it. The block read 1.80% on VDD and
+1.84% on VSS at 1,000 MHz, and 1.89% and 1.93% at 1,050 MHz. Power at
+the activity of the bench's workload run is 83.6 mW at TT at 1,000 MHz,
+of which 70.1 mW is the twelve macros, and 87.7 mW (macros 73.6 mW) at
+1,050 MHz. The macro figure rests on the kit's abstract model at 3 mW
+each at 1,000 MHz and 3.15 mW at 1,050 MHz (3 pJ an access), one access
+a cycle, and is an estimate, as is the drop that it causes.
 
 6. Routing and placement
 ========================

@@ -57,6 +57,9 @@ what each marked run read or ran.
    1.2 build 1  d22d8bd    ECO          +4.3    0         +10.6    0         0     5,597.3        grade_1050.rst              19
    1.2 build 2  977655d    sign-off     +5.3    0         +10.7    0         0     5,597.3        grade_1050.rst              20
    estimate tr. 977655d*   ECO          -6.3    n/a       +9.0     0         0     n/a            grade_1050.rst              21
+   margin cts   529fe47*   clock tree   +34.0   0         +7.9     n/a       n/a   5,546.6        grade_1050.rst              22
+   1.2 build 3  3c1a421    sign-off     +24.6   0         +10.2    0         0     5,599.4        grade_1050.rst              23
+   swap tr.     3c1a421    ECO          -12.3   n/a       +9.0     0         0     n/a            grade_1050.rst              24
    ============ ========== ============ ======= ========= ======== ========= ===== ============== =========================== ======
 
 Notes:
@@ -105,4 +108,12 @@ Notes:
 21. Build 2's folder with a scratch ``flow/eco.tcl`` (placement estimate
     before the SPEF, clock pin buffers); the ECO stage's extracted figures
     after its route; sign-off not run.
+22. Build 2's placed database, the clock-tree stage of 529fe47 with a
+    clock pin buffer step that buffered no pin (left out of the commit).
+23. A clean clone of 529fe47, moved to 3c1a421 before its ECO stage
+    began (no earlier stage's input differs); sign-off at 952 ps
+    (``abelia_fim_1050``), at 1,000 ps setup reads +72.6 ps. Failed only
+    on stale pending rows, removed in 71af461.
+24. Build 2's routed database with 3c1a421's ECO stage at 6 threads; the
+    stage's extracted figures after its route; sign-off not run.
 

@@ -264,3 +264,140 @@ cells (250 nets). The kept-wire route stopped on the same pin, and
 extraction read setup -6.3 ps at SS and hold +9.0 ps at FF, worse than
 build 2. The estimate alone therefore does not close the grade, and
 sign-off was not run on this trial. Not kept; the patch is not committed.
+
+6. Why the repair's slack did not hold after routing
+=====================================================
+
+Two losses, not one. Detailed routing took 21 ps of setup slack against
+the global routes in build 1 (+5.3 ps at global routing, -15.7 ps
+extracted before the ECO stage), while the flow's setup repair aimed only
+5 ps above the period. And the ECO repair's own gains did not survive its
+route: +23.9 to +4.3 ps in build 1, +22.5 to -6.3 ps in the estimate
+trial.
+
+The second loss comes from the placement estimate. A scratch script
+timed build 2's routed database twice, with the placement estimate and
+with its extracted SPEF, and compared each net's largest wire delay from
+driver to load (every net with 19 or more loads and one in seven of
+those with 2 to 18, 3,027 nets):
+
+.. table:: Extracted wire delay against the placement estimate, build 2
+
+   ============ ====== ============== ========================================
+   Loads        Nets   Sum, ratio     Nets over 5 ps: median ratio
+   ============ ====== ============== ========================================
+   2 to 3       1,797  0.95           0.90 (88 nets)
+   4 to 8       438    0.89           0.94 (120 nets)
+   9 to 18      145    1.13           1.27 (64 nets)
+   19 to 38     423    1.39           1.57 (375 nets)
+   39 to 78     220    1.90           1.85 (110 nets)
+   79 and more  4      2.11           1.84 (4 nets)
+   ============ ====== ============== ========================================
+
+A net of 19 or more loads routes 1.4 to 2.1 times slower than the
+estimate says. When the ECO repair changes any cell on such a net, the
+timer drops the net's extracted parasitics and estimates it again, so
+the repair sees a gain that the route takes back. In the estimate trial
+and in trial swap below, the repair resized ``place6194``, a load of the
+72-load net of ``place6195`` on the ``flush_ready`` fan-out; routed,
+that net took 64 ps to reach it with a 197 ps slew, and the flush
+address paths read -6.4 and -12.4 ps.
+
+7. Release 1.2 build 3
+======================
+
+Commit 529fe47 sets the flow's setup margin to 30 ps before routing, and
+gives the ECO repair the placement estimate before the SPEF (no
+``EST-0027``) and a BUFx4 beside each register clock pin over 60 ps at SS
+on extracted parasitics. Commit 3c1a421 then keeps the place and wires of
+every cell that the ECO repair only swaps between L and SL, since the
+kit's two views of a cell differ only in the implant layer (all 212 cells
+compared).
+
+Trial margin (run margin cts). Build 2's placed database, the clock-tree
+stage with the 30 ps margin (and a clock pin buffer at the clock-tree
+stage, which found no pin over 60 ps on the placement estimate and was
+left out of the commit): +34.0 ps at SS and +7.9 ps hold at FF, 41,206
+cells, 5,546.6 um2, SLVT 338 (build 2's stage: +5.4 ps, 5,543.7 um2). Its
+global route at 6 threads read +30.2 ps; detailed routing was stopped.
+
+Build 3 (run 1.2 build 3). A clean clone of 529fe47 with the locked files
+beside it and an empty build folder, ``make signoff`` at 8 threads. The
+clone was moved to 3c1a421 while it routed, before its ECO stage began;
+no input of an earlier stage differs between the two commits, so its
+stages are those of a clean build of 3c1a421. Synthesis 44 s, floorplan
+41, placement 178, clock tree 293, route 2,742, ECO 2,146, final 140.
+
+.. table:: Build 3 by stage
+
+   ============== ======== ======== ======== ========= ======
+   Stage          Setup ps Hold ps  Cells    Area um2  SLVT
+   ============== ======== ======== ======== ========= ======
+   clock tree     +34.0    +7.9     41,206   5,546.6   338
+   global route   +30.2    +12.0    41,769   5,589.0   386
+   ECO, extracted +18.3    +5.2     n/a      n/a       n/a
+   ECO, repaired  +30.1    +12.0    n/a      n/a       n/a
+   final          +24.6    +10.2    41,899   5,599.4   387
+   ============== ======== ======== ======== ========= ======
+
+Detailed routing took 11.9 ps this time. The ECO stage buffered the one
+clock pin over 60 ps (``u_run_former.g_slot[0].payload[23]``, 61.5 ps at
+SS), inserted 11 buffers in 6 nets for slew, resized one cell for setup,
+and added 118 hold buffers; it swapped no threshold. The kept-wire route
+stopped on ``DRT-1231`` at
+``u_merge_payload_lane.g_node[1].slot_payload[0][31]$_DFFE_PP_/SE``, a
+net it had not touched, and ``repin1`` cleared 201 nets around it and
+routed 458 nets clean in 1,456 s, keeping 41,738 nets' wires (132 others
+changed by the router). Setup fell 5.5 ps from the repair's figure, not
+20 to 29 ps as before.
+
+.. table:: Build 3 at sign-off
+
+   =============================== ==================== ====================
+   Figure                          abelia_fim (1,000)   abelia_fim_1050
+   =============================== ==================== ====================
+   setup func SS / TT / FF, ps     +72.6 / +188.8 /     +24.6 / +140.8 /
+                                   +231.3               +183.3
+   hold func SS / TT / FF, ps      +29.6 / +19.3 /      the same
+                                   +10.2
+   hold shift SS / TT / FF, ps     +29.6 / +19.5 /      the same
+                                   +10.2
+   power (TT), macros              83.6 mW, 70.1 mW     87.7 mW, 73.6 mW
+   IR drop VDD / VSS               1.80% / 1.84%        1.89% / 1.93%
+   clock pin slew at TT, max       46.0 ps              the same
+   port registers from the mean    19.6 ps (limit 50)   19.6 ps (limit 47.6)
+   DRC, cell area, SLVT            0, 5,599.4 um2,      the same
+                                   0.92%
+   failed                          stale pending rows   the same
+                                   (electrical, clocks,
+                                   rebuilt)
+   =============================== ==================== ====================
+
+Every other check passed in both configurations, the goals included
+(latencies 14, 823 and 766 cycles, intervals 3.9996 and 11.999). The
+pending rows for slew, the clock pin, the views and the setup goals were
+then removed (commit 71af461), and the views of build 3 committed. The
+project's checks in the same run: ``check_floorplan`` (die 181.60 x
+145.26 um, chains of 791 and 792 flops), ``check_vt`` (387 SLVT cells,
+0.92%), ``check_pins`` (697 pins equal), ``check_views``, ``scan_shift``,
+``hold_cells``: 1,822 hold buffers (clock tree 1,144, route 560, ECO 118;
+scan inputs 401, memories 112, data 1,309), against release 1.1's 1,809.
+``make clock_figures``: mean clock arrival 285.7 ps at SS (260.6 to
+334.3) and 176.3 ps at FF (161.2 to 210.8); a derated early arrival at an
+output lies up to 70.8 ps (SS) and 45.3 ps (FF) before the late one
+without derates.
+
+Path classes after (``make path_classes`` on build 3's final database
+and SPEF, sign-off's constraints, 952 ps, SS): no failing endpoint, WNS
++24.6 ps. The worst paths are the merge key compare into
+``u_merge_key_lane.g_leaf[2].slot_key[3][*]`` (+24.6 ps and up), then the
+leaf clock-gate enable (+40.5 ps) and the ``flush_ready`` fan-out into
+the flush data and address enables (+43.5 ps and up).
+
+Trial swap (run swap tr.). Build 2's routed database and SPEF with
+3c1a421's ECO stage at 6 threads: the repair kept 22 swaps' wires and
+rerouted 185 nets, read +22.5 ps, and after its ``repin1`` route -12.3 ps
+at SS and +9.0 ps hold at FF, on the ``flush_ready`` paths through the
+resized ``place6194`` (section 6). Keeping the swaps' wires does not
+address the estimate, and build 2's routed slack (-15.7 ps) left the
+repair too much to do.

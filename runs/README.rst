@@ -60,6 +60,8 @@ what each marked run read or ran.
    margin cts   529fe47*   clock tree   +34.0   0         +7.9     n/a       n/a   5,546.6        grade_1050.rst              22
    1.2 build 3  3c1a421    sign-off     +24.6   0         +10.2    0         0     5,599.4        grade_1050.rst              23
    swap tr.     3c1a421    ECO          -12.3   n/a       +9.0     0         0     n/a            grade_1050.rst              24
+   scale tr.    3c1a421*   ECO          +12.0   n/a       +9.1     0         0     n/a            grade_1050.rst              25
+   release 1.2  cc39366    sign-off     +24.6   0         +10.2    0         0     5,599.4        grade_1050.rst              26
    ============ ========== ============ ======= ========= ======== ========= ===== ============== =========================== ======
 
 Notes:
@@ -116,4 +118,7 @@ Notes:
     on stale pending rows, removed in 71af461.
 24. Build 2's routed database with 3c1a421's ECO stage at 6 threads; the
     stage's extracted figures after its route; sign-off not run.
+25. As 24, with the repair's estimate wire RC scaled by 1.4 (scratch).
+26. ``make signoff SIGNOFF_FLAGS=--release`` on build 3's layout at
+    cc39366: both grades SIGNOFF PASS; at 1,000 ps setup reads +72.6 ps.
 

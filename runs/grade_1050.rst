@@ -401,3 +401,29 @@ at SS and +9.0 ps hold at FF, on the ``flush_ready`` paths through the
 resized ``place6194`` (section 6). Keeping the swaps' wires does not
 address the estimate, and build 2's routed slack (-15.7 ps) left the
 repair too much to do.
+
+Trial scale (run scale tr.). Build 2's routed database and SPEF with
+3c1a421's ECO stage at 6 threads and one scratch change: the repair
+session's wire resistance and capacitance per um for the placement
+estimate at 1.4 times the platform's, from the table of section 6. The
+repair read +18.6 ps (it stops short of its 22 ps margin, since what it
+changes is now timed slower), swapped 207 cells' thresholds with their
+wires kept and rerouted 292 nets; ``repin1`` routed clean in 2,009 s
+(532 untouched nets changed by the router). After the route setup read
++12.0 ps at SS and hold +9.1 ps at FF: 24.3 ps better than trial swap
+and 18.3 ps better than the estimate trial on the same routed database,
+and 6.6 ps below the repair's figure. It is not in the flow: build 3
+closed without it, and it has run on one layout only (README, open
+items).
+
+8. Release 1.2
+==============
+
+Commit cc39366 holds build 3's views and records. ``make signoff
+SIGNOFF_FLAGS=--release`` in build 3's clone moved to cc39366 (every
+stage up to date by its hash; views, project checks and both sign-off
+runs again, 1,007 s) ended ``SIGNOFF PASS abelia_fim: 30 passed; not
+applicable: frozen, antenna, levels, faults`` and ``SIGNOFF PASS
+abelia_fim_1050: 30 passed`` with the same four not applicable, lock
+included. Two more DRC draws on build 3's GDS (``signoff run --only drc
+--seed 2`` and ``--seed 3``) passed.

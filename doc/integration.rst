@@ -183,12 +183,12 @@ the earliest. The memories keep their contents but are not used after reset
 (interface document, section 9).
 
 The block has full scan in eight chains from ``scan_in[7:0]`` to
-``scan_out[7:0]``. Chains 3 and 7 hold 792 flops and the others 791
-(run 1.2 build 3, as in release 1.1). The kit's SDFH scan flop has only an inverted output, so
-the chains of 791 flops invert and those of 792 do not.
-``scan_en`` must be held low in functional operation, where sign-off sets
-it by case analysis. In shift mode ``scan_en`` is high and ``clk`` runs at
-100 MHz. The memories are not on the chains.
+``scan_out[7:0]``. Chains 3 and 7 hold 792 flops and the others 791 (run
+1.2 build 3, as in release 1.1). The kit's SDFH scan flop has only an
+inverted output, so the chains of 791 flops invert and those of 792 do
+not. ``scan_en`` must be held low in functional operation, where sign-off
+sets it by case analysis. In shift mode ``scan_en`` is high and ``clk``
+runs at 100 MHz. The memories are not on the chains.
 
 5. Power
 ========

@@ -543,39 +543,40 @@ buffer and the probe key registers. The macros' clock pins are balanced
 with the register sinks, not on a separate macro tree, because the probe
 and merge loops run between macros and registers.
 
-The tree is one tree from ``clk``, built from LVT BUFx12f, BUFx12 and BUFx8
-with its wires estimated on M5. Its branch points may lie over a macro and
-are legalized next to it, because a tree kept off the macros reached the
-east port registers over an 80 um branch and clocked them 70 ps late. The
-macros' clock pins are taken off before the tree is built and each is then
-joined to the register leaf nearest to it. The tree builder delays the
-root of the ungated registers to match the clock gates' subtrees. A clock
-driver with a clock pin over 60 ps at the slow corner is upsized. The tree builder can still hang a register far from
-a larger driver, beyond what the placement estimate shows (one at 75.4 ps
-at the typical corner, 77 um from its BUFx12f, in run 1.2 build 2), so
-the ECO stage adds a BUFx4 beside every register clock pin still over
-60 ps at the slow corner on extracted parasitics. Sign-off allows 60 ps
-at the typical corner. The constraints are read again once the tree exists, so that port
+The tree is one tree from ``clk``, built from LVT BUFx12f, BUFx12 and
+BUFx8 with its wires estimated on M5. Its branch points may lie over a
+macro and are legalized next to it, because a tree kept off the macros
+reached the east port registers over an 80 um branch and clocked them 70
+ps late. The macros' clock pins are taken off before the tree is built and
+each is then joined to the register leaf nearest to it. The tree builder
+delays the root of the ungated registers to match the clock gates'
+subtrees. A clock driver with a clock pin over 60 ps at the slow corner is
+upsized. The tree builder can still hang a register far from a larger
+driver, beyond what the placement estimate shows (one at 75.4 ps at the
+typical corner, 77 um from its BUFx12f, in run 1.2 build 2), so the ECO
+stage adds a BUFx4 beside every register clock pin still over 60 ps at the
+slow corner on extracted parasitics. Sign-off allows 60 ps at the typical
+corner. The constraints are read again once the tree exists, so that port
 delays count from the built tree's mean arrival. The scan chains, which
-were stitched by location before the tree existed, are then stitched
-again gate by gate and leaf by leaf, so that most links join flops on
-one leaf net, and setup and hold are repaired at both corners with a
-setup margin of 30 ps and a hold margin of 10 ps. The setup margin
-covers what detailed routing takes against the global routes: 21 ps at
-952 ps in run 1.2 build 1, where the margin was 5 ps. After global routing hold is repaired to 12 ps at
-the scan inputs and to 17 ps at every other endpoint. Extraction reads
-scan links on one leaf net under 2 ps worse than the estimate for 95% of
-them, and links across clock branches up to 10 ps worse. After detailed
-routing an ECO stage repairs slew, with a 15% margin, setup to 22 ps and
-hold to 12 ps, on extracted parasitics at both corners. Nets that it
-adds or changes are timed with the placement estimate until they are
-routed. A cell that it only swaps between L and SL keeps its place and
-its nets keep their wires, since the kit's two views of a cell differ
-only in the implant layer. It routes the nets of the cells that it added
-or resized and keeps every other wire. When that route stops on a pin
-without an access point, it destroys the wires of the nets of the cells
-within 2 um of each such pin and routes again with the other wires kept,
-twice at most, and last routes every net again.
+were stitched by location before the tree existed, are then stitched again
+gate by gate and leaf by leaf, so that most links join flops on one leaf
+net, and setup and hold are repaired at both corners with a setup margin
+of 30 ps and a hold margin of 10 ps. The setup margin covers what detailed
+routing takes against the global routes: 21 ps at 952 ps in run 1.2 build
+1, where the margin was 5 ps. After global routing hold is repaired to 12
+ps at the scan inputs and to 17 ps at every other endpoint. Extraction
+reads scan links on one leaf net under 2 ps worse than the estimate for
+95% of them, and links across clock branches up to 10 ps worse. After
+detailed routing an ECO stage repairs slew, with a 15% margin, setup to 22
+ps and hold to 12 ps, on extracted parasitics at both corners. Nets that
+it adds or changes are timed with the placement estimate until they are
+routed. A cell that it only swaps between L and SL keeps its place and its
+nets keep their wires, since the kit's two views of a cell differ only in
+the implant layer. It routes the nets of the cells that it added or
+resized and keeps every other wire. When that route stops on a pin without
+an access point, it destroys the wires of the nets of the cells within 2
+um of each such pin and routes again with the other wires kept, twice at
+most, and last routes every net again.
 
 The block is one flat level, so its sign-off timing is its flat timing.
 

@@ -60,14 +60,14 @@ endef
 RTL         := $(shell sed -n '/"files"/,/]/p' design.json | grep -o 'rtl/[A-Za-z0-9_]*\.sv')
 SYNTH_IN    := $(RTL) constraints/func.sdc $(PLATFORM).inputs
 FLOORPLAN_IN = $(STAMPS)/synth flow/floorplan.tcl flow/pins.tcl flow/pins.csv flow/pdn.tcl flow/scan_swap.tcl
-PLACE_IN     = $(STAMPS)/floorplan flow/scan_common.tcl flow/scan_stitch.tcl flow/supply_connect.tcl
-CTS_IN       = $(STAMPS)/place flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_common.tcl flow/scan_reorder.tcl flow/stage_report.tcl constraints/func.sdc
+PLACE_IN     = $(STAMPS)/floorplan flow/scan_common.tcl flow/spares.tcl flow/scan_stitch.tcl flow/supply_connect.tcl
+CTS_IN       = $(STAMPS)/place flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_pins.tcl flow/scan_common.tcl flow/scan_reorder.tcl flow/stage_report.tcl constraints/func.sdc
 ROUTE_IN     = $(STAMPS)/cts flow/global_route.tcl flow/route_hold.tcl flow/grt_report.tcl flow/stage_report.tcl flow/filler.tcl
-ECO_IN       = $(STAMPS)/route flow/eco.tcl flow/global_route.tcl
+ECO_IN       = $(STAMPS)/route flow/eco.tcl flow/clock_pins.tcl flow/global_route.tcl
 FINAL_IN     = $(STAMPS)/eco flow/layer_rc.tcl flow/final_timing.tcl flow/stage_report.tcl
 
 .PHONY: all platform synth floorplan place cts route eco final views picture cell_counts check_withdrawn check_floorplan check_cases \
-        check_vt check_ir_sources scan_shift check_pins check_pins_case path_classes clock_figures check_views hold_cells early signoff clean_flow
+        check_vt check_spares check_spares_case check_ir_sources scan_shift check_pins check_pins_case path_classes clock_figures check_views hold_cells early signoff clean_flow
 
 all: place
 
@@ -188,6 +188,23 @@ check_withdrawn:
 check_floorplan:
 	openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
+# Spare cell clusters of a database (scripts/check_spares.tcl), with the
+# cluster table of the final database for the integration notes
+SPARES_ODB    ?= $(RESULTS)/6_final.odb
+SPARES_REPORT ?= $(WORK)/spare_clusters.txt
+check_spares:
+	SPARES_ODB=$(SPARES_ODB) SPARES_REPORT=$(SPARES_REPORT) \
+	    SPARES_DISTANCE_MAX=$$(sed -n 's/^export SPARE_COVER *= *//p' flow/config.mk) \
+	    openroad -exit -no_splash scripts/check_spares.tcl
+
+# check_spares on the placed database with one spare input left open
+check_spares_case:
+	openroad -exit -no_splash tests/cases/open_spare.tcl
+	@if $(MAKE) --no-print-directory check_spares SPARES_ODB=build/tests/open_spare.odb SPARES_REPORT= | tee build/tests/open_spare.log; then \
+	    echo "check_spares passed a spare gate with an open input"; exit 1; fi
+	@grep -q '^check_spares: FAIL spare_3_nand0/A is open$$' build/tests/open_spare.log || { echo "check_spares failed, but not on the open input"; exit 1; }
+	@echo "check_spares_case: check_spares failed on the open spare input"
+
 # SLVT share of the final cells
 check_vt:
 	openroad -exit -no_splash scripts/check_vt.tcl
@@ -282,7 +299,8 @@ check_cases:
 	    openroad -exit -no_splash scripts/hold_cells.tcl; then \
 	    echo "hold_cells passed a hold buffer that drives nothing"; exit 1; fi
 	$(MAKE) --no-print-directory check_pins_case
-	@echo "check_cases: all eight checks failed on their bad inputs"
+	$(MAKE) --no-print-directory check_spares_case
+	@echo "check_cases: all nine checks failed on their bad inputs"
 
 # ==========================================================================
 # Sign-off
@@ -298,7 +316,7 @@ SIGNOFF_JOBS  := $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 
 signoff: views
 	@rm -f $(WORK)/signoff_failed
-	for step in check_withdrawn check_floorplan check_vt check_ir_sources scan_shift check_pins check_views hold_cells; do \
+	for step in check_withdrawn check_floorplan check_vt check_spares check_spares_case check_ir_sources scan_shift check_pins check_views hold_cells; do \
 	    $(MAKE) --no-print-directory $$step || echo $$step >>$(WORK)/signoff_failed; \
 	done
 	scripts/xcheck.sh || echo xcheck >>$(WORK)/signoff_failed

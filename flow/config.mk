@@ -94,6 +94,13 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/supply_connect.tcl
 
+# Spare cell clusters (flow/spares.tcl), in um: grid pitch, how far from
+# its point a cluster may sit, and the largest distance from a row site to
+# the nearest cluster, the square grid's own pitch / sqrt(2)
+export SPARE_PITCH = 18
+export SPARE_REACH = 9
+export SPARE_COVER = 12.75
+
 # ==========================================================================
 # Clock tree
 # ==========================================================================
@@ -131,10 +138,15 @@ export PRE_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/flow/filler.tcl
 # ==========================================================================
 # Setup and hold repair on extracted parasitics after detailed routing, in
 # ps. Sign-off read run 1.1's ECO extraction to the picosecond, and the
-# rerouted nets cost its repaired endpoints 1.0 ps, so hold is repaired
-# 2 ps above the 10 ps goal and setup 2 ps above the 20 ps goal.
-export ECO_HOLD_MARGIN  = 12
-export ECO_SETUP_MARGIN = 22
+# rerouted nets cost its repaired endpoints 1.0 ps, so setup is repaired
+# 2 ps above the 20 ps goal. Hold is repaired by endpoint class for the
+# base's +12 ps (specification, Spare cells): run 1.2 build 3, repaired to
+# 12 ps, signed off its data and memory pins at +11.9 ps and its scan
+# inputs at +10.2 ps (a scan link) and +11.7 ps (a scan input port), so
+# data pins get 13 ps and scan inputs 15 ps.
+export ECO_HOLD_MARGIN      = 13
+export ECO_SCAN_HOLD_MARGIN = 15
+export ECO_SETUP_MARGIN     = 22
 
 # ==========================================================================
 # Finishing

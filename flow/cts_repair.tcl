@@ -81,20 +81,14 @@ source [file join [file dirname [info script]] scan_reorder.tcl]
 # ==========================================================================
 # Clock pin slew
 # ==========================================================================
-# Sign-off holds clock pins to 60 ps at the typical corner. The last level
-# of a gated subtree drives its registers straight from a BUFx8, and a long
-# one reached 73 ps at slow and 60.5 ps at typical. Such drivers are
-# upsized while any of their clock pins is over 60 ps at slow.
-set clock_slew_limit 60
+# The last level of a gated subtree drives its registers straight from a
+# BUFx8, and a long one reached 73 ps at slow and 60.5 ps at typical. Such
+# drivers are upsized while any of their clock pins is over the limit of
+# clock_pins.tcl at slow.
+source [file join [file dirname [info script]] clock_pins.tcl]
 set upsized 0
-foreach inst [$block getInsts] {
-    if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
-        continue
-    }
-    set slew [get_property [get_pins [$inst getName]/CLK] slew_max_rise]
-    if {$slew <= $clock_slew_limit} {
-        continue
-    }
+foreach entry [slow_clock_pins $block] {
+    set inst [lindex $entry 0]
     set driver ""
     foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
         if {[$iterm isOutputSignal]} {

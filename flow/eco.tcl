@@ -119,23 +119,17 @@ if {$part eq "repair"} {
         dict set status [$inst getName] [$inst getPlacementStatus]
     }
 
-    # Register clock pins over 60 ps at slow get a buffer beside the
-    # register: sign-off holds clock pins to 60 ps at typical, and the tree
-    # builder hung a register 77 um from its BUFx12f driver, which the
-    # clock-tree stage's placement estimate does not show.
+    # Register clock pins over the limit of clock_pins.tcl at slow get a
+    # buffer beside the register: the tree builder hung a register 77 um
+    # from its BUFx12f driver, which the clock-tree stage's placement
+    # estimate does not show.
     global_route -start_incremental
-    set clock_slew_limit 60
+    source [file join [file dirname [info script]] clock_pins.tcl]
     set dbu [$block getDbUnitsPerMicron]
     set clock_buffers 0
-    foreach inst [$block getInsts] {
-        if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
-            continue
-        }
-        set pin  [get_pins [$inst getName]/CLK]
-        set slew [get_property $pin slew_max_rise]
-        if {$slew <= $clock_slew_limit} {
-            continue
-        }
+    foreach entry [slow_clock_pins $block] {
+        lassign $entry inst slew
+        set pin [get_pins [$inst getName]/CLK]
         lassign [$inst getLocation] x y
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -150,12 +144,43 @@ if {$part eq "repair"} {
     repair_design -slew_margin 15 -cap_margin 15
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
     slack_lines $report setup
+
+    # Hold by endpoint class. Every endpoint is repaired to the data
+    # margin, then the scan inputs alone to theirs, with the data, clock
+    # gate and memory checks and the outputs taken out of that pass.
     repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+    set scan_cells [get_lib_cells */SDFH*]
+    set gate_cells [get_lib_cells */ICG*]
+    set macros     [get_cells -filter "ref_name == fakeram_256x64"]
+    if {[llength $scan_cells] == 0 || [llength $gate_cells] == 0 || [llength $macros] == 0} {
+        error "eco: no scan flop, clock gate or memory for the scan inputs' hold pass"
+    }
+    set_disable_timing -from CLK -to D $scan_cells
+    set_disable_timing -from CLK -to ENA $gate_cells
+    set_disable_timing -from CLK -to SE $gate_cells
+    set_disable_timing $macros
+    set_false_path -hold -to [all_outputs]
+    repair_timing -hold -hold_margin $::env(ECO_SCAN_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+    unset_disable_timing -from CLK -to D $scan_cells
+    unset_disable_timing -from CLK -to ENA $gate_cells
+    unset_disable_timing -from CLK -to SE $gate_cells
+    unset_disable_timing $macros
+    unset_path_exceptions -hold -to [all_outputs]
+    slack_lines $report hold
 
     # Only new and resized cells move. A cell swapped to another threshold
     # voltage of the same kind keeps its place and its nets keep their
     # wires: the kit's L and SL views differ only in the implant layer, so
-    # every pin is where it was.
+    # every pin is where it was. The flavours are the flow's (ASAP7_USE_VT).
+    set suffixes {}
+    foreach flavour $::env(ASAP7_USE_VT) {
+        switch -- $flavour {
+            LVT  { lappend suffixes L }
+            SLVT { lappend suffixes SL }
+            default { error "eco: no threshold swap test for the flavour $flavour" }
+        }
+    }
+    set flavour_suffix "_ASAP7_75t_([join $suffixes |])\$"
     set changed {}
     set swapped {}
     foreach inst [$block getInsts] {
@@ -167,7 +192,8 @@ if {$part eq "repair"} {
         }
         set old [dict get $masters $name]
         if {$old ne $master} {
-            if {[regsub {_ASAP7_75t_S?L$} $old {}] ne [regsub {_ASAP7_75t_S?L$} $master {}]} {
+            if {![regexp $flavour_suffix $old] || ![regexp $flavour_suffix $master] ||
+                [regsub $flavour_suffix $old {}] ne [regsub $flavour_suffix $master {}]} {
                 lappend changed $inst
                 continue
             }

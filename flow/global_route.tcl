@@ -16,8 +16,9 @@ set_global_routing_layer_adjustment M7 0.15
 # On run 1.1's databases, whose scan links mostly share a leaf net,
 # extraction read the scan inputs 0.8 ps worse than the global routes on
 # average and 1.7 ps worse at the 5th percentile, and the data and memory
-# pins 4.9 and 10.1 ps worse. The stage's own repair takes the scan inputs
-# to 12 ps, and route_hold.tcl takes the other endpoints to 17 ps. The ECO
-# stage repairs the rest on extracted parasitics.
-set ::env(HOLD_SLACK_MARGIN)      12
-set ::env(DATA_HOLD_SLACK_MARGIN) 17
+# pins 4.9 and 10.1 ps worse. The ECO stage repairs data pins to 13 ps and
+# scan inputs to 15 ps on extracted parasitics (config.mk), so the stage's
+# own repair takes the scan inputs to 16 ps, and route_hold.tcl takes the
+# other endpoints to 18 ps, each the ECO's margin and the mean loss.
+set ::env(HOLD_SLACK_MARGIN)      16
+set ::env(DATA_HOLD_SLACK_MARGIN) 18

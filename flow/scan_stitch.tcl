@@ -1,7 +1,8 @@
 # ==========================================================================
 # scan_stitch.tcl  Eight scan chains by location, west to east
 # ==========================================================================
-# Sourced as POST_GLOBAL_PLACE_TCL. The scan flops are cut into bands of
+# Sourced as POST_GLOBAL_PLACE_TCL; it first sources spares.tcl, which adds
+# the spare cells. The scan flops, spare flip-flops included, are cut into bands of
 # equal count, south to north, and chain k runs through band k from
 # scan_in[k] on the west edge to scan_out[k] on the east edge. Inside a band
 # the chain snakes up and down columns of 10 um. The RTL ties scan_out low,
@@ -13,6 +14,9 @@ set chains $::env(SCAN_CHAINS)
 set column [expr {10.0 * $dbu}]
 
 source [file join [file dirname [info script]] scan_common.tcl]
+
+# Spare cells first, so that their flip-flops join the chains
+source [file join [file dirname [info script]] spares.tcl]
 
 # Input pin of a scan output's path: the port buffer's input
 proc chain_sink {block port} {

@@ -111,7 +111,15 @@ set core_height [um [$core dy]]
 set die_width   [um [$die dx]]
 set die_height  [um [$die dy]]
 
-set floorplan_utilization [expr {100.0 * $synthesized_area / ($core_width * $core_height)}]
+# The spare cells (flow/spares.tcl) take row sites too
+set spare_area 0.0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+}
+set floorplan_utilization [expr {100.0 * ($synthesized_area + $spare_area) / ($core_width * $core_height)}]
 if {abs($floorplan_utilization - $utilization) > 1.0} {
     miss [format "utilization at the floorplan %.1f%%, target %s%%" $floorplan_utilization $utilization]
 }
@@ -121,8 +129,8 @@ foreach {what width height} [list die $die_width $die_height core $core_width $c
         miss [format "%s aspect %.4f, target %s" $what $ratio $aspect]
     }
 }
-puts [format "check_floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization at the floorplan %.1f%%" \
-    $die_width $die_height $core_width $core_height $floorplan_utilization]
+puts [format "check_floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization at the floorplan %.1f%% (spare cells %.1f um2)" \
+    $die_width $die_height $core_width $core_height $floorplan_utilization $spare_area]
 
 # ==========================================================================
 # Macros: core, keep-out, grid, column and orientation

@@ -1,6 +1,6 @@
 #!/bin/bash
 # ==========================================================================
-# ci.sh  Landing checks: function, four-state, flow to placement, scan, pins
+# ci.sh  Landing checks: function, flow to placement, scan, pins, spares
 # ==========================================================================
 # Every step runs, and the script fails if any step fails. The function
 # group and the flow run side by side, 4 and 8 threads.
@@ -33,7 +33,7 @@ for tool in signoff openroad yosys verilator iverilog jq klayout; do
 done
 
 # Both grades' configurations read
-step configs   bash -c 'signoff validate signoff/abelia_fim.toml && signoff validate signoff/abelia_fim_1050.toml'
+step configs   bash -c 'for name in abelia_fim abelia_fim_1050 abelia_fim_metal; do signoff validate signoff/$name.toml || exit 1; done'
 
 # Function group, in the background
 (
@@ -54,6 +54,9 @@ step vt        make --no-print-directory check_vt VT_ODB=build/flow/results/asap
 step pins      make --no-print-directory check_pins PINS_ODB=build/flow/results/asap7/abelia_fim/base/3_place.odb \
   PINS_LEF="$out/place.lef"
 step moved_pin make --no-print-directory check_pins_case
+step spares    make --no-print-directory check_spares SPARES_ODB=build/flow/results/asap7/abelia_fim/base/3_place.odb \
+  SPARES_REPORT="$out/spares_place.txt"
+step open_spare make --no-print-directory check_spares_case
 
 # Function group result
 start=$SECONDS

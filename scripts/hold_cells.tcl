@@ -73,6 +73,7 @@ proc endpoint_class {inst} {
 }
 
 set counts [dict create]
+set areas  [dict create]
 set total 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -86,14 +87,20 @@ foreach inst [$block getInsts] {
             break
         }
     }
-    dict incr counts "$stage [endpoint_class $inst]"
+    set class [endpoint_class $inst]
+    dict incr counts "$stage $class"
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ([$block getDbUnitsPerMicron] ** 2)}]
+    foreach key [list "$stage $class" "$stage total" "all $class" "all total"] {
+        dict set areas $key [expr {[dict exists $areas $key] ? [dict get $areas $key] + $area : $area}]
+    }
     incr total
 }
 
 set out [open $::env(HOLD_REPORT) w]
 puts $out "# Hold buffers in [file tail $final] by the stage that added them and the endpoint"
 puts $out "# class they feed (scripts/hold_cells.tcl)"
-puts $out [format "%-8s %8s %8s %8s %8s %8s" stage si sram data port all]
+puts $out [format "%-8s %8s %8s %8s %8s %8s %10s" stage si sram data port all area_um2]
 foreach stage {cts route eco all} {
     set row {}
     set sum 0
@@ -108,8 +115,14 @@ foreach stage {cts route eco all} {
         lappend row $count
         incr sum $count
     }
-    puts $out [format "%-8s %8d %8d %8d %8d %8d" $stage {*}$row $sum]
+    set area [expr {[dict exists $areas "$stage total"] ? [dict get $areas "$stage total"] : 0.0}]
+    puts $out [format "%-8s %8d %8d %8d %8d %8d %10.2f" $stage {*}$row $sum $area]
 }
+set row {}
+foreach class {si sram data port total} {
+    lappend row [expr {[dict exists $areas "all $class"] ? [dict get $areas "all $class"] : 0.0}]
+}
+puts $out [format "%-8s %8.2f %8.2f %8.2f %8.2f %8.2f  (um2 by class)" area {*}$row]
 close $out
 puts "hold_cells: $total hold buffers in [file tail $final]"
 foreach stage {cts route eco} {

@@ -3,9 +3,9 @@
 # ==========================================================================
 # Usage: DB=6_final.odb BOXES=boxes.txt openroad -exit -no_splash scripts/routed_boxes.tcl
 # One line a box in database units: kind, then for a macro its instance
-# name, then the corners. Kinds: die, core, row, cell (logic only), macro
-# and pins (the box of a macro's signal pins). scripts/routed_picture.py
-# draws them.
+# name, then the corners. Kinds: die, core, row, cell (logic only), spare
+# (a cell of a spare cluster), macro and pins (the box of a macro's signal
+# pins). scripts/routed_picture.py draws them.
 
 read_db $::env(DB)
 set block [ord::get_db_block]
@@ -44,6 +44,8 @@ foreach inst [$block getInsts] {
         set xs [lsort -integer $xs]
         set ys [lsort -integer $ys]
         puts $out "pins $name [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]"
+    } elseif {[string match spare_* [$inst getName]]} {
+        puts $out "spare [corners [$inst getBBox]]"
     } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
         puts $out "cell [corners [$inst getBBox]]"
     }

@@ -3,8 +3,9 @@
 # ==========================================================================
 # Usage: $PYTHON_EXE scripts/routed_picture.py boxes.txt picture.png WIDTH RUN
 # Draws the boxes of routed_boxes.tcl: die and core outlines, rows, logic
-# cells, and each macro with its pin edge, labelled with its column (c0
-# west) and role (S summary, F0 F1 fingerprint, P0 P1 payload).
+# cells, the spare clusters, and each macro with its pin edge, labelled
+# with its column (c0 west) and role (S summary, F0 F1 fingerprint, P0 P1
+# payload).
 import re
 import sys
 
@@ -43,6 +44,7 @@ styles = [
     ("P1", 0xE0735C, 0xE0735C, 0),
     ("outline", None, 0x3A3A3A, 1),
     ("pins", 0x2A2A2A, 0x2A2A2A, 0),
+    ("spare", 0x1F5FBF, 0x0B2E66, 1),
     ("core", None, 0x7A7A7A, 1),
     ("die", None, 0x000000, 2),
     ("caption", None, 0xFFFFFF, 1),
@@ -57,6 +59,11 @@ top.shapes(layers["die"]).insert(die)
 top.shapes(layers["core"]).insert(regions["core"].bbox())
 top.shapes(layers["row"]).insert(regions["row"])
 top.shapes(layers["cell"]).insert(regions["cell"])
+
+# A cluster is one row of cells, under a pixel high at this scale, so each
+# is drawn 1 um larger all round
+clusters = regions.get("spare", db.Region()).merged().sized(int(1.0 / dbu))
+top.shapes(layers["spare"]).insert(clusters)
 
 
 def label(layer, string, x, y, size):
@@ -87,7 +94,11 @@ for name, box in macros.items():
     label(role, detail, center.x, center.y - int(2.8 / dbu), 2.4)
 
 caption = f"abelia_fim, {run}, die {die.width() * dbu:.2f} x {die.height() * dbu:.2f} um"
-label("caption", caption, die.center().x, die.bottom - int(6.0 / dbu), 3.4)
+if clusters.count() > 0:
+    label("caption", caption, die.center().x, die.bottom - int(3.4 / dbu), 3.0)
+    label("caption", f"{clusters.count()} spare clusters (blue)", die.center().x, die.bottom - int(8.2 / dbu), 3.0)
+else:
+    label("caption", caption, die.center().x, die.bottom - int(6.0 / dbu), 3.4)
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

@@ -2,7 +2,7 @@
 # abelia_fim_1050.toml  Sign-off of the Abelia-FIM slice, 1,050 MHz grade
 # ==========================================================================
 # The same layout timed at 952 ps (1,050.4 MHz), the period the flow closes.
-include = ["signoff/abelia_fim_1050.limits.toml", "signoff/layout.toml"]
+include = ["signoff/abelia_fim_1050.limits.toml", "signoff/layout.toml", "signoff/base.toml"]
 design  = "design.json"
 
 # Modes. The functional constraints read the grade's period from

@@ -13,7 +13,8 @@ with a failing case. The plan was fixed as the table says, and the
 specification and the interface document carry the fixes. A second review
 of the plan, made while the layout was closed, added R9 to R11, and the
 work on the layout's second release added R12 to R16. The review of the
-plan's faster grade added G1 to G3. The bench runs are named by their
+plan's faster grade added G1 to G3, and the review of its spare cells and
+changes on metal alone added S1 to S5. The bench runs are named by their
 ``+test`` argument.
 
 1. Findings
@@ -112,6 +113,31 @@ The findings, their fixes and their cover are listed below.
                  a register to each pass gives 826 and would  cycles. No RTL change was made: the flow     passed in both configurations
                  pass the bench and the 1,000 MHz limits,     closes 952 ps without one.
                  which bound only the lookup latency, at 22.
+   S1   high     The spare flip-flop was off the chains with  The spare flip-flops are created ahead of    CI on the placed database with the spares:
+                 SE tied. Created before the stitch it joins  the stitch with SE on ``scan_en`` and only D ``check_floorplan`` (6,406 scan flops on
+                 a chain with SE low and cuts it in shift     tied low, so the stitch puts them on the     chains, all on ``scan_en``),
+                 mode; created after, the floorplan check     chains (800 and 801 flops, full scan kept).  ``scan_shift`` (8 chains pass),
+                 reads 48 scan flops off the chains and off                                                ``check_spares``; the same on run 1.3
+                 ``scan_en``.                                                                              build 1's final database
+   S2   high     A change on metal alone repairs no hold, and Hold is repaired by endpoint class to keep   run 1.3 build 1 at sign-off: hold +12.9 ps
+                 the router moves neighbouring wires. Release +12 ps at every corner in the base, and the  at FF in ``func``, +13.0 ps in ``shift``;
+                 1.2 kept +10.2 ps at FF, and moving loads to change's route holds every other net's wires the rehearsal: +12.9 ps at FF, hold of the
+                 a spare buffer speeds the loads left on the  (held nets turned into special wires for the loads left on ``net7122`` down by up to
+                 driver.                                      route).                                      8.0 ps at FF, 43,332 held nets unchanged,
+                                                                                                           8 nets rerouted, all of them changed nets
+   S3   high     Every kept-wire route of release 1.2 stopped The stage clears the wires near a pin        the rehearsal's route: no ``DRT-1231``, 63
+                 on ``DRT-1231`` at a pin of an untouched     without access and routes again on metal     s at 8 threads, no net cleared; the fall-
+                 net, and the planned stage had no fall-back. only (``repin1``, ``repin2``), listing every back ran only on a test change with a
+                                                              net it cleared.                              ``DRT-1231`` line added to its log (82
+                                                                                                           nets cleared, routed clean), listed open
+   S4   medium   The spares move legalization and add ungated The spare base is a new release: full        ``make signoff`` on run 1.3 build 1 with
+                 sinks, so the tree, routes, insertion delay  rebuild, both grades signed off, views and   the release bars in both grades and for
+                 and views all change.                        integration notes reissued.                  the rehearsal; ``make check_views`` on the
+                                                                                                           renewed views
+   S5   medium   Five of the eight spare kinds were ``xp``    Spare gates at x1 or larger in SLVT (SLVT    the rehearsal at SS: the spare ``BUFx4``
+                 drives, which the design excludes; a         2.51% of cells against 28%).                 adds 31.6 to 34.0 ps to the loads it
+                 ``NOR2xp33`` 12 um from its net costs 60 to                                               takes, the ``INVx2`` pair 80 um apart adds
+                 90 ps at SS.                                                                              36.7 ps (integration notes, section 7)
    ==== ======== ============================================ ============================================ ==========================================
 
 The budget review also put the one-cycle probe loop at about 780 ps at the

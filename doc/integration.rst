@@ -13,9 +13,10 @@ ASAP7 at SS (0.63 V, 100 C), in two grades on one layout: 1,000 MHz and
 each grade's limits. The controller places four of them, each owning a
 quarter of the fingerprint space, and times them flat or from the views
 below. Figures name their run in the runs table of the repository.
-Unless a sentence says otherwise they come from run 1.2 build 3, the
-layout of release 1.2. Outline, pins, supplies, function and latencies
-are those of release 1.1.
+Unless a sentence says otherwise they come from run 1.3 build 1, the
+layout of release 1.3, which carries spare cells for changes on metal
+alone (section 7). Outline, pins, supplies, function and latencies are
+those of release 1.1.
 
 1. Views
 ========
@@ -58,9 +59,9 @@ adds margin for them.
   setup and hold arcs are 18 to 36 ps optimistic and the fast model's 11
   to 22 ps (run full 2).
 - Each output has one clock-to-output arc, the late one. The block's
-  early arrival is up to 45.8 ps earlier at SS and 30.7 ps at FF
-  (``make check_views`` on run 1.2 build 3; release 1.1: 36.4 and
-  22.1 ps), so hold at the receiving register must be checked flat or
+  early arrival is up to 42.3 ps earlier at SS and 27.7 ps at FF
+  (``make check_views`` on run 1.3 build 1; release 1.2: 45.8 and
+  30.7 ps), so hold at the receiving register must be checked flat or
   with that margin.
 - The supplies ``VDD`` and ``VSS`` appear in the Liberty views as plain
   input pins.
@@ -144,28 +145,30 @@ as the mean arrival from the pin, is given below.
    ======== ============= ======================== ======== ===============
    Corner   Mean arrival  Registers and macros     Skew     Run
    ======== ============= ======================== ======== ===============
-   SS       286 ps        261 to 334 ps            74 ps    run 1.2 build 3
-   FF       176 ps        161 to 211 ps            n/a      run 1.2 build 3
+   SS       281 ps        227 to 324 ps            92 ps    run 1.3 build 1
+   FF       173 ps        141 to 198 ps            n/a      run 1.3 build 1
    ======== ============= ======================== ======== ===============
 
 The constraints count the port budgets from that mean arrival. They
 assume that the controller's registers on each port are clocked at the
 same time as the block's registers, so the controller's tree must reach
 the block's ``clk`` pin the insertion delay earlier than those registers,
-286 ps at SS and 176 ps at FF. A tree balanced to the pin instead clocks
+281 ps at SS and 173 ps at FF (release 1.2: 286 and 176 ps). A tree balanced to the pin instead clocks
 the block's registers that much late, which takes the same time from
 every output budget and gives it to the inputs. The port registers may
 sit up to 50 ps from the mean at 1,000 MHz and 47.6 ps at 1,050 MHz
-(19.6 ps in run 1.2 build 3, 19.1 ps in release 1.1). One register,
+(24.7 ps in run 1.3 build 1, 19.6 ps in release 1.2). One register,
 ``u_run_former.g_slot[0].payload[23]``, has a BUFx4 of its own beside its
-clock pin, which the tree builder had hung 77 um from its driver.
+clock pin, which the tree builder had hung far from its driver (65.0 ps
+at SS before the buffer). The 76 spare flip-flops are sinks of the tree
+like any register.
 
 The Liberty views carry the insertion delay in two ways. Each input's
 setup and hold arc and each clock-to-output arc is timed from the
 ``clk`` pin through the block's own tree, so a top that times with the
 views sees the ports as they are whatever its tree does. The ``clk`` pin
-also has ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (234
-and 323 ps at SS, 150 and 207 ps at FF, rising, without derating), from
+also has ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (202
+and 311 ps at SS, 130 and 194 ps at FF, rising, without derating), from
 which a tree builder that reads them can balance the block's registers
 with the controller's. The views are written without a driving cell on
 ``clk``, so the controller's own clock buffer adds its delay once, at the
@@ -183,10 +186,10 @@ the earliest. The memories keep their contents but are not used after reset
 (interface document, section 9).
 
 The block has full scan in eight chains from ``scan_in[7:0]`` to
-``scan_out[7:0]``. Chains 3 and 7 hold 792 flops and the others 791 (run
-1.2 build 3, as in release 1.1). The kit's SDFH scan flop has only an
-inverted output, so the chains of 791 flops invert and those of 792 do
-not. ``scan_en`` must be held low in functional operation, where sign-off
+``scan_out[7:0]``. Chains 0 and 4 hold 800 flops and the others 801,
+the 76 spare flip-flops included (run 1.3 build 1; release 1.2: 791 and
+792). The kit's SDFH scan flop has only an inverted output, so the chains
+of 801 flops invert and those of 800 do not. ``scan_en`` must be held low in functional operation, where sign-off
 sets it by case analysis. In shift mode ``scan_en`` is high and ``clk``
 runs at 100 MHz. The memories are not on the chains.
 
@@ -204,11 +207,13 @@ was checked.
 
 The static drop limit of 3% of the supply on each rail is the block's own
 share, from the feed points to the cells. The drop in the controller's
-grid up to those points adds to it. The block read 1.80% on VDD and
-1.84% on VSS at 1,000 MHz, and 1.89% and 1.93% at 1,050 MHz. Power at
-the activity of the bench's workload run is 83.6 mW at TT at 1,000 MHz,
-of which 70.1 mW is the twelve macros, and 87.7 mW (macros 73.6 mW) at
-1,050 MHz. The macro figure rests on the kit's abstract model at 3 mW
+grid up to those points adds to it. The block read 1.68% on VDD and
+2.11% on VSS at 1,000 MHz, and 1.76% and 2.22% at 1,050 MHz, worst at
+the clock tree's root buffers in the middle of the die. Power at the
+activity of the bench's workload run is 84.0 mW at TT at 1,000 MHz, of
+which 70.1 mW is the twelve macros, and 88.1 mW (macros 73.6 mW) at
+1,050 MHz, with 1.61 mW of leakage (release 1.2: 83.6, 87.7 and
+1.60 mW). The macro figure rests on the kit's abstract model at 3 mW
 each at 1,000 MHz and 3.15 mW at 1,050 MHz (3 pJ an access), one access
 a cycle, and is an estimate, as is the drop that it causes.
 
@@ -230,7 +235,48 @@ M4 and M6 pins and the M8 and M9 straps would then lie across their
 layers' direction. With its origin on the controller's M4 and M6 track
 grid, the block's pins lie on the controller's tracks.
 
-7. What was not checked
+7. Spare cells
+==============
+
+The base layout holds 76 spare clusters, one row of cells each, for a
+later change on metal alone (specification, section 12). The cells of a
+cluster are given below.
+
+.. table:: Spare cells
+
+   ============================ ========= ===== ============================
+   Cell                         Flavour   Count Per cluster
+   ============================ ========= ===== ============================
+   ``INVx2``                    SLVT      152   2
+   ``BUFx4``                    SLVT      76    1
+   ``NAND2x1``                  SLVT      152   2
+   ``NOR2x1``                   SLVT      152   2
+   ``AOI22x1``                  SLVT      76    1
+   ``OAI22x1``                  SLVT      76    1
+   ``XOR2x1``                   SLVT      76    1
+   ``SDFHx1``                   LVT       76    1, on a scan chain
+   ``TIELOx1``, ``TIEHIx1``     LVT       152   1 each, for the inputs
+   ============================ ========= ===== ============================
+
+Every gate input is tied and every output is open. The spare flip-flops
+are on the scan chains and the clock tree, with D tied low, so in
+functional operation they hold 0 and draw clock power. The clusters'
+centres are listed below, generated from the final database by ``make
+check_spares``, with the clock net of each spare flip-flop.
+
+.. include:: spare_clusters.rst
+
+A change on metal alone takes its gates from the clusters near the nets
+it mends (specification, section 12). The rehearsal that every release
+builds and signs off measures what a spare costs. At SS a spare ``BUFx4``
+that takes 14 of a net's 28 loads, 2.7 um from their centre, adds 31.6 to
+34.0 ps to those loads and speeds the 14 left on the driver by 15.0 to
+22.3 ps, which takes up to 8.0 ps of their hold at FF. A pair of spare
+``INVx2`` in clusters 80 um apart, on a net that already ran 71 um, adds
+36.7 ps at SS and 21.9 ps at FF (run 1.3 rehearsal). The base keeps at
+least +12.9 ps of hold at FF so that such a change needs no hold repair.
+
+8. What was not checked
 =======================
 
 - The views have not been placed or timed in a real controller floorplan.

@@ -563,14 +563,32 @@ gate by gate and leaf by leaf, so that most links join flops on one leaf
 net, and setup and hold are repaired at both corners with a setup margin
 of 30 ps and a hold margin of 10 ps. The setup margin covers what detailed
 routing takes against the global routes: 21 ps at 952 ps in run 1.2 build
-1, where the margin was 5 ps. After global routing hold is repaired to 12
-ps at the scan inputs and to 17 ps at every other endpoint. Extraction
-reads scan links on one leaf net under 2 ps worse than the estimate for
-95% of them, and links across clock branches up to 10 ps worse. After
-detailed routing an ECO stage repairs slew, with a 15% margin, setup to 22
-ps and hold to 12 ps, on extracted parasitics at both corners. Nets that
-it adds or changes are timed with the placement estimate until they are
-routed. A cell that it only swaps between L and SL keeps its place and its
+1, where the margin was 5 ps.
+
+Hold is repaired by endpoint class, so that the base layout keeps at least
++12 ps at every corner for a later change on metal alone (section 12). The
+margins are given below.
+
+.. table:: Hold margins by stage and endpoint class
+
+   ==================== ============== ============== ===========================
+   Stage                Scan inputs    Data, memory   Parasitics
+   ==================== ============== ============== ===========================
+   clock tree           10 ps          10 ps          placement estimate
+   after global routing 16 ps          18 ps          global routes
+   ECO                  15 ps          13 ps          extracted
+   ==================== ============== ============== ===========================
+
+The ECO's margins come from release 1.2, whose ECO repaired every endpoint
+to 12 ps and whose sign-off read a scan link at +10.2 ps and data pins at
++11.9 ps. Each margin after global routing is the ECO's margin plus the
+mean loss from the global routes to extraction, which was 0.8 ps at the
+scan inputs and 4.9 ps at the data and memory pins on release 1.1's
+databases. After detailed routing the ECO stage repairs slew, with a 15%
+margin, setup to 22 ps and hold, on extracted parasitics at both corners.
+It repairs every endpoint to the data margin, then the scan inputs alone to
+theirs. Nets that it adds or changes are timed with the placement estimate
+until they are routed. A cell that it only swaps between L and SL keeps its place and its
 nets keep their wires, since the kit's two views of a cell differ only in
 the implant layer. It routes the nets of the cells that it added or
 resized and keeps every other wire. When that route stops on a pin without
@@ -606,8 +624,9 @@ because the flow's scan replacement fails on this kit. SDFH has only an
 inverted output, so the chains invert. The chains are first stitched by
 location from west to east and balanced in length. Once the clock tree is
 built, each chain keeps its flops and is stitched again gate by gate and
-leaf by leaf (section 8). In shift mode ``scan_en`` is high
-and ``clk`` runs at 100 MHz.
+leaf by leaf (section 8). The spare flip-flops (section 12) are on the
+chains too, which hold 6,406 flops in chains of 800 and 801. In shift mode
+``scan_en`` is high and ``clk`` runs at 100 MHz.
 
 11. Power
 =========
@@ -632,3 +651,102 @@ the drop lies in the M8 and M9 straps next to each point, so the mesh has
 a 1.6 um strap of each rail every 5.4 um on both layers. With a strap
 every 10.8 um the two rails read 2.9% to 3.2% (run full 1 in the runs
 table, and a trial with the present feed points on its layout).
+
+12. Spare cells and changes on metal alone
+==========================================
+
+A slice that has gone to masks can be mended only on its metal and via
+layers. The base layout therefore carries spare cells, and one change
+routed on metal alone, the rehearsal, is built and signed off with every
+release so that the path for a real fix is known to work.
+
+12.1 Spare clusters
+-------------------
+
+The spares stand in clusters. Each cluster is one row of cells, listed
+below, with every gate input on one of the cluster's two ties, so that
+every output is constant, and every output open.
+
+.. table:: Cells of a spare cluster
+
+   ============================ ===== ===================================
+   Cell                         Count Inputs
+   ============================ ===== ===================================
+   ``INVx2_ASAP7_75t_SL``       2     low
+   ``BUFx4_ASAP7_75t_SL``       1     low
+   ``NAND2x1_ASAP7_75t_SL``     2     high
+   ``NOR2x1_ASAP7_75t_SL``      2     low
+   ``AOI22x1_ASAP7_75t_SL``     1     low
+   ``OAI22x1_ASAP7_75t_SL``     1     high
+   ``XOR2x1_ASAP7_75t_SL``      1     low
+   ``SDFHx1_ASAP7_75t_L``       1     D low, SI on a chain, SE on
+                                      ``scan_en``, CLK on the tree
+   ``TIELOx1_ASAP7_75t_L``      1     (drives the low inputs)
+   ``TIEHIx1_ASAP7_75t_L``      1     (drives the high inputs)
+   ============================ ===== ===================================
+
+The gates are x1 or larger in SLVT, because a change on metal alone can
+neither resize nor swap a threshold later, and the paths that a fix is
+most likely to touch keep 25 to 45 ps of slack at 952 ps. The kit's
+``xp`` drives are excluded from the design. The flip-flop is LVT like
+the design's, on a scan chain and on an ungated branch of the clock tree,
+so a register taken from the spares is already clocked and scanned.
+
+The clusters are placed after global placement and ahead of scan
+stitching, fixed, on a grid of 18 um centred on the core. A grid point
+takes the free row sites nearest to it within 9 um, and a point over a
+macro or its halo with no row that near gets no cluster. Beside a macro
+whose grid point is dropped the square grid leaves row sites far from
+any cluster, so one more cluster is placed at the worst such site until
+every row site lies within 12.75 um (the grid's own pitch over the square
+root of two) of a cluster's centre. The positions follow from the fixed
+outline, the rows and the taps, so every build puts the clusters on the
+same sites. On this floorplan the grid gives 65 clusters and 11 more fill
+the gaps, 76 in all with 836 spare cells and 152 ties. The gates and ties
+are ``dont_touch``; the flip-flops are fixed only, since the tree builder
+must reach their clock pins, and no repair may use them, because the
+flow's don't-use list holds every scan flip-flop.
+
+``make check_spares`` holds each cluster to the table above, to its ties
+and open outputs, to its fixed place, to ``dont_touch`` and, for the
+flip-flop, to its chain, ``scan_en`` and an ungated clock branch, and
+measures the largest distance from a row site to a cluster. It runs on
+the final database in ``make signoff``, on the placed database in CI,
+and writes the cluster table of the integration notes.
+
+12.2 Changes on metal alone
+---------------------------
+
+A change on metal alone names, in a change file in ``eco/``, the spare
+cells it takes and the nets it joins to their pins. A stage of its own
+(``make metal``) reads the base's final database and the change file,
+removes the ties from the pins it uses, makes the connections, and routes
+the changed nets with every other net's wires held. It places, resizes
+and swaps nothing, and every cell, filler and decap stays where it is.
+Where the route stops on a pin without an access point (``DRT-1231``),
+the stage clears the wires around that pin, routes again on metal only,
+and lists every net that it cleared. It writes the changed database,
+parasitics and GDS as the flow variant ``metal``.
+
+The router rewrites the wires of every net that it reads, so for the
+route every held net becomes a special net, its wire shapes special
+wires that the router keeps as obstacles, and its own wire is detached
+and attached again after the route, unchanged. A check session then
+holds the result to the base: every held net's wire signature, every
+cell's master, place and orientation, every pin's net as the change file
+says, every pin of a rerouted net on its wires, and no checker violation
+at the rerouted nets. A check that finds a new wire too close to a held
+one reroutes that held net too, lists it, and routes again, three rounds
+at most.
+
+The changed layout is signed off by ``signoff/abelia_fim_metal.toml`` at
+952 ps under the 1,050 MHz grade's limits. Its ``[frozen]`` table starts
+from the base's final database and keeps ``base_layers``, ``outline``,
+``pins``, ``pin_order``, ``ports``, ``clock_tree`` and ``logic``.
+
+A change on metal alone repairs no hold, and moving loads from a driver to
+a spare buffer speeds the loads left on the driver. The base therefore
+keeps at least +12 ps of hold at every corner in both modes (section 8),
+against the +10 ps goal. A real fix that needs more registers or gates
+than one or two clusters hold, or a threshold swap, needs the base layers
+again.

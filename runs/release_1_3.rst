@@ -1,0 +1,226 @@
+..
+   ==========================================================================
+   release_1_3.rst  Spare base and the rehearsal on metal alone
+   ==========================================================================
+
+==================================================
+Run record: the spare base and the rehearsal
+==================================================
+
+Release 1.3 puts spare clusters into the base layout, closes and signs off
+both grades again on it, and carries one change routed on metal alone, the
+rehearsal, to sign-off (specification, section 12). This record gives the
+choice of the cluster grid, the hold margins by class, the build of the
+spare base and the rehearsal.
+
+1. Cluster grid (trial grids)
+=============================
+
+``flow/spares.tcl`` was run on the placed-with-I/O database of commit
+1425df7's flow (``3_2_place_iop.odb``) with several pitches and reaches,
+and ``scripts/check_spares.tcl`` measured the largest distance from a row
+site to a cluster centre. The first version offset the grid by half a
+pitch from the core corner and placed no extra clusters.
+
+.. table:: Grids on the fixed floorplan
+
+   ============================ ====== ========= ================
+   Grid                         Reach  Clusters  Largest distance
+   ============================ ====== ========= ================
+   18 um from the corner        6 um   54        15.07 um
+   18 um from the corner        9 um   61        14.34 um
+   16 um from the corner        6 um   76        11.92 um
+   17 um from the corner        6 um   62        19.77 um
+   18 um, centred, fill 12.75   6 um   54 + 24   12.73 um
+   18 um, centred, fill 12.75   9 um   65 + 11   12.73 um
+   18 um, centred, fill 13.5    9 um   65 + 3    not measured
+   ============================ ====== ========= ================
+
+The worst sites lie beside a macro whose own grid point falls on the
+macro: at (23.87, 20.11) um, west of ``g_level[0]``'s summary macro, the
+nearest clusters of the plain 18 um grid are 15 um away. No square grid
+of about 18 um reaches every site within 12 um here. The flow keeps the
+18 um grid centred on the core, lets a point move up to 9 um to the
+nearest free row sites, and adds a cluster at the worst site while any
+lies over 12.75 um (the 18 um grid's own pitch over the square root of
+two): 76 clusters and 836 spare cells, against the plan's estimate of
+about 48 and 528. A 13.5 um bound would have saved 8 clusters, but not
+met the 12 um aim as closely.
+
+On the trial placement (``make place`` of the same flow) the floorplan
+check read 53.3% at the floorplan with 113.0 um2 of spares, 6,406 scan
+flops in chains of 800 and 801, and the scan shift passed on all eight
+chains (24 s).
+
+2. Hold margins by class (trial eco classes)
+============================================
+
+Release 1.2's ECO repaired every endpoint to 12 ps on extracted
+parasitics. Its sign-off then read, at FF, a scan link at +10.2 ps
+(``g_level[0].u_summary_probe.last_fence[7]/SI``, no hold buffer on it),
+two scan input ports at +11.7 ps and the first data pins at +11.9 ps.
+The base of release 1.3 must keep +12 ps everywhere, and the loss from
+the ECO's view to sign-off differs by class: up to 1.8 ps at the scan
+inputs, 0.1 ps at the data pins.
+
+The ECO stage now repairs every endpoint to 13 ps and then the scan
+inputs alone to 15 ps, with the data, clock-gate, memory and output
+checks taken out of that pass. Its repair session was run on run 1.2
+build 3's routed database (``5_route.odb``, scratch folder, 4 threads) to
+test it and count the work.
+
+.. table:: ECO repair on run 1.2 build 3's route
+
+   ===================================== =============== ==================
+   Figure                                Release 1.2 ECO Classes 13 / 15 ps
+   ===================================== =============== ==================
+   endpoints below the data margin at FF 133 (12 ps)     225 (13 ps)
+   hold buffers, data pass               73              160
+   hold buffers, scan input pass         n/a             264
+   changed cells                         131             482
+   touched nets                          257             954
+   hold at FF after repair               12.0 ps         13.0 ps
+   ===================================== =============== ==================
+
+Four times the changed cells would have lengthened the kept-wire route
+well past its 24 minutes, so the margins after global routing were raised
+with the ECO's, by the mean loss from the global routes to extraction:
+scan inputs 12 to 16 ps, data and memory pins 17 to 18 ps. More hold
+buffers then go in before detailed routing, where they cost no reroute.
+
+3. The spare base (run 1.3 build 1)
+===================================
+
+Commit 1425df7's flow from synthesis to views at 8 threads, in the working
+folder, whose synthesis and floorplan were up to date by hash (release
+1.2's, unchanged inputs). The placement, clock-tree, route, ECO and final
+stages ran; the whole took 71 minutes.
+
+.. table:: Run 1.3 build 1 by stage, slow corner setup at 952 ps, fast corner hold
+
+   ================= ======== ======== ======== ========= =====
+   Stage             Setup ps Hold ps  Cells    Area um2  SLVT
+   ================= ======== ======== ======== ========= =====
+   clock tree        +24.4    +9.5     42,333   5,670.9   2.5%
+   global route      +30.0    +15.2    43,588   5,762.7   2.5%
+   ECO, extracted    +5.5     +6.9     n/a      n/a       n/a
+   ECO, repaired     +22.4    +13.1    n/a      n/a       n/a
+   ECO, routed       +18.6    +13.0    43,672   5,770.8   2.5%
+   sign-off          +18.6    +12.9    43,672   5,770.8   2.51%
+   ================= ======== ======== ======== ========= =====
+
+Release 1.2 build 3 read +34.0, +30.2, +18.3 and +24.6 ps at the same
+points. Detailed routing took 24.5 ps of setup against the global
+routes (11.9 ps in release 1.2), and the ECO's setup repair won it back
+to its 22 ps margin. The global routes' hold margins left 18 endpoints
+under 13 ps at FF after detailed routing (release 1.2: 133 under 12 ps),
+and the ECO changed 84 cells and 162 nets (release 1.2: 131 and 257).
+The kept-wire route of those nets did not stop on ``DRT-1231`` this time
+and took 1,329 s at 8 threads; the router changed 116 nets that the ECO
+had not touched.
+
+.. code-block:: text
+
+   before  fast  setup    162.6 ps   hold      6.9 ps
+   before  fast: 18 hold endpoints below 13 ps
+   hold    fast  setup    178.5 ps   hold     13.1 ps
+   changed cells: 84
+   detailed route: 1329 s
+   other nets: 43057 with the wires of 5_route.odb, 116 changed by the router's repair
+   after   fast  setup    160.6 ps   hold     13.0 ps
+
+Hold buffers by stage and class (``make hold_cells``), against release
+1.2's 1,822 buffers and 132.8 um2:
+
+.. code-block:: text
+
+   stage          si     sram     data     port      all   area_um2
+   cts           225      133      874        0     1232      89.81
+   route         807       21      420        0     1248      90.98
+   eco            37        0       35        0       72       5.25
+   all          1069      154     1329        0     2552     186.04
+
+The route stage's scan-input margin of 16 ps added 683 scan-link buffers
+against release 1.2. They cost 53.2 um2 and no functional path.
+
+``signoff run --record`` of both grades on this build (6 threads each,
+one after the other) ended ``SIGNOFF PASS abelia_fim: 29 passed; not
+applicable: frozen, antenna, levels, faults, record`` and the same for
+``abelia_fim_1050``: setup at SS +66.6 ps at 1,000 ps and +18.6 ps at
+952 ps, hold SS / TT / FF +32.6 / +19.7 / +12.9 ps in ``func`` and
++32.6 / +22.9 / +13.0 ps in ``shift``, power 83.95 and 88.09 mW, IR
+drop VDD / VSS 1.68% / 2.11% and 1.76% / 2.22%, clock skew 91.8 ps,
+port skew 24.7 ps, clock pin slew 46.3 ps at TT. ``make check_pins``,
+``check_views``, ``check_spares``, ``scan_shift`` and ``check_cases``
+passed on it.
+
+4. The rehearsal (run 1.3 rehearsal)
+====================================
+
+The change in ``eco/rehearsal.chg`` was chosen on build 1's final
+database with scratch timing scripts at SS and FF. Both nets come from
+the lookup sequencer and have over 500 ps of setup slack at 952 ps.
+
+.. table:: The rehearsal's changes
+
+   ================ ================================ =====================
+   Change           Nets and spares                  Where
+   ================ ================================ =====================
+   spare buffer     ``net7122`` (28 loads) gives 14  cluster 73, 2.7 um
+                    loads to ``spare_73_buf0``       from the loads' centre
+   inverter pair    ``net7160`` (one load, 71 um)    clusters 43 and 45,
+                    through ``spare_43_inv0`` and    80 um apart
+                    ``spare_45_inv0``
+   ================ ================================ =====================
+
+``make metal`` ran twice at 8 threads on build 1's final database: first
+with an earlier version of ``flow/metal_eco.tcl`` (531 s in all, route
+79 s), then with the committed one, which checks in a session of its own
+and routes again in rounds when the checker finds a new wire too close to
+a held one (476 s in all). Both wrote the same connections and passed
+every check. The committed version's report:
+
+.. code-block:: text
+
+   new nets: 3; changed nets: 8
+   route: 43330 held nets as special wires in 10 s
+   route: global route 1 s, detailed route 63 s on 8 threads, 0 router violations
+   checker violations at the rerouted nets: 0 in 6 boxes
+   held nets: 43332 with the wire signatures of the base, 0 changed
+   cells: 114388, placed as in the base
+   connections: as the change file says
+   rerouted nets with every pin on their wires: 8 of 8
+   cleared nets: 0
+   rerouted nets: 8
+   route time: 64 s over 1 route sessions
+
+The eight rerouted nets are the eight changed nets: the two nets that the
+spares join, the three new nets and the three ties that lost pins. No
+pin lacked an access point, so nothing was cleared.
+
+``signoff run signoff/abelia_fim_metal.toml --record`` (8 threads) on
+each run's layout ended
+``SIGNOFF PASS abelia_fim_metal: 29 passed; not applicable: antenna,
+rebuilt, levels, faults, record``. ``frozen`` passed all seven kept items
+with no change (``cells_added`` 0, ``cells_moved`` 0, ``nets_rerouted``
+8), and equivalence passed. Setup at SS +18.6 ps, hold SS / TT / FF
++32.6 / +19.7 / +12.9 ps in ``func`` and +32.6 / +22.9 / +13.0 ps in
+``shift``, power 88.09 mW, IR drop 1.76% / 2.22%.
+
+What the spare cells add was read by a scratch script from the base's
+and the rehearsal's final databases and SPEF, one corner a session.
+
+.. table:: Delay that the rehearsal's spares add, late arrival
+
+   ========================================= ============== ==============
+   Pins                                      SS             FF
+   ========================================= ============== ==============
+   ``_39841_/A`` behind the inverter pair    +36.7 ps       +21.9 ps
+   the 14 loads behind the spare ``BUFx4``   +31.6 to +34.0 +18.2 to +21.0
+   the 14 loads left on ``net7122``          -15.0 to -22.3 -6.4 to -14.6
+   ========================================= ============== ==============
+
+The loads left on ``net7122`` arrive earlier, as the design review's S2
+predicts: their hold at FF fell by up to 8.0 ps, and the worst of them
+kept +80.4 ps (``_46866_/A2``). Every changed path kept over 567 ps of
+setup slack at SS.

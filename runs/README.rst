@@ -62,6 +62,11 @@ what each marked run read or ran.
    swap tr.     3c1a421    ECO          -12.3   n/a       +9.0     0         0     n/a            grade_1050.rst              24
    scale tr.    3c1a421*   ECO          +12.0   n/a       +9.1     0         0     n/a            grade_1050.rst              25
    release 1.2  cc39366    sign-off     +24.6   0         +10.2    0         0     5,599.4        grade_1050.rst              26
+   spare grids  1425df7*   placement    n/a     n/a       n/a      n/a       n/a   n/a            release_1_3.rst             27
+   eco classes  1425df7*   ECO repair   +30.1   n/a       +13.0    n/a       n/a   n/a            release_1_3.rst             28
+   1.3 build 1  1425df7    sign-off     +18.6   0         +12.9    0         0     5,770.8        release_1_3.rst             29
+   rehearsal    511b30d    sign-off     +18.6   0         +12.9    0         0     5,770.8        release_1_3.rst             30
+   release 1.3  75e6167    sign-off     +18.6   0         +12.9    0         0     5,770.8        release_1_3.rst             31
    ============ ========== ============ ======= ========= ======== ========= ===== ============== =========================== ======
 
 Notes:
@@ -121,4 +126,20 @@ Notes:
 25. As 24, with the repair's estimate wire RC scaled by 1.4 (scratch).
 26. ``make signoff SIGNOFF_FLAGS=--release`` on build 3's layout at
     cc39366: both grades SIGNOFF PASS; at 1,000 ps setup reads +72.6 ps.
-
+27. ``flow/spares.tcl`` on the placed-with-I/O database of the commit's
+    flow with several grids (record, section 1); no stage ran.
+28. Release 1.2 build 3's routed database with the commit's ECO repair
+    session (scratch folder, 4 threads); the repair's own figures before
+    its route.
+29. The commit's flow in the working folder, synthesis and floorplan up
+    to date by hash; sign-off at 952 ps (``abelia_fim_1050``), at
+    1,000 ps setup reads +66.6 ps; both grades SIGNOFF PASS with
+    ``--record``.
+30. ``make metal`` on build 1 with the rehearsal change, run with an
+    earlier version of ``flow/metal_eco.tcl`` (route 79 s) and again with
+    511b30d's (route 64 s); ``abelia_fim_metal`` SIGNOFF PASS with
+    ``--record`` on each, 8 nets rerouted.
+31. ``make signoff SIGNOFF_FLAGS=--release`` at 75e6167 in build 1's
+    folder (every stage up to date by hash, 23 minutes): the three
+    configurations SIGNOFF PASS; at 1,000 ps setup reads +66.6 ps. No
+    clean clone has been built from an empty folder in this release.

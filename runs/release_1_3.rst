@@ -224,3 +224,24 @@ The loads left on ``net7122`` arrive earlier, as the design review's S2
 predicts: their hold at FF fell by up to 8.0 ps, and the worst of them
 kept +80.4 ps (``_46866_/A2``). Every changed path kept over 567 ps of
 setup slack at SS.
+
+5. Release run (run release 1.3)
+================================
+
+``make signoff SIGNOFF_FLAGS=--release`` on commit 75e6167, in the
+working folder of build 1, where every stage and the rehearsal were up
+to date by hash, took 23 minutes: the views again, the project's checks
+(all passed, ``check_spares_case`` failing on its bad input as it must),
+then the three sign-off runs side by side at 4 threads each.
+
+.. code-block:: text
+
+   SIGNOFF PASS abelia_fim: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS abelia_fim_1050: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS abelia_fim_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``lock`` and ``record`` passed in each. Not run in this release: a
+``make signoff`` on a clean clone with an empty build folder. Build 1
+took its synthesis and floorplan from the folder (release 1.2's, whose
+inputs are unchanged), and the flow is deterministic at 8 threads, but
+that has not been shown for this release.

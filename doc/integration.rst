@@ -290,3 +290,8 @@ least +12.9 ps of hold at FF so that such a change needs no hold repair.
   much hold the block keeps there is not known. The block's own hold
   figures are those of sign-off on the block alone.
 - DRC is sampled on the windows that sign-off draws, not on the whole die.
+- The stage for changes on metal alone has carried only the rehearsal to
+  sign-off. Its route met no pin without an access point there, so the
+  fall-back that clears wires around such a pin has run only on a test
+  change. The views in ``views/`` are the base layout's; none have been
+  written for the rehearsal's layout.

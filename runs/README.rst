@@ -67,6 +67,7 @@ what each marked run read or ran.
    1.3 build 1  1425df7    sign-off     +18.6   0         +12.9    0         0     5,770.8        release_1_3.rst             29
    rehearsal    511b30d    sign-off     +18.6   0         +12.9    0         0     5,770.8        release_1_3.rst             30
    release 1.3  75e6167    sign-off     +18.6   0         +12.9    0         0     5,770.8        release_1_3.rst             31
+   1.3 clean    20379b3    global route +30.0   0         +15.2    0         n/a   5,762.7        release_1_3.rst             32
    ============ ========== ============ ======= ========= ======== ========= ===== ============== =========================== ======
 
 Notes:
@@ -143,3 +144,6 @@ Notes:
     folder (every stage up to date by hash, 23 minutes): the three
     configurations SIGNOFF PASS; at 1,000 ps setup reads +66.6 ps. No
     clean clone has been built from an empty folder in this release.
+32. A clean clone with an empty build folder, ``make route`` stopped in
+    detailed routing; the stage reports equal build 1's (record,
+    section 6).

@@ -245,3 +245,20 @@ then the three sign-off runs side by side at 4 threads each.
 took its synthesis and floorplan from the folder (release 1.2's, whose
 inputs are unchanged), and the flow is deterministic at 8 threads, but
 that has not been shown for this release.
+
+6. Clean clone to global routing (run 1.3 clean)
+================================================
+
+To see whether an empty build folder gives the same layout, a clean
+clone of commit 20379b3 (flow inputs equal to 75e6167's) ran ``make
+route`` at 8 threads from an empty build folder beside the locked files.
+Its synthesized netlist differs from build 1's only in the source paths
+of the ``src`` attributes, the spare clusters sit on the same 76 places
+(``make check_spares`` on its placed database, 12.73 um), and the
+clock-tree and global-route stage reports (``4_cts_figures.rpt``,
+``5_1_grt_figures.rpt``: slack, cells, area, SLVT, skew) equal build 1's
+to the last digit. Detailed routing then counted 11,900 and 1,565
+violations after its first two passes, as build 1's did; the run was
+stopped there, 52 minutes in, for want of time. The rest of detailed
+routing and the ECO, final, rehearsal and sign-off stages were not run in
+this clone.

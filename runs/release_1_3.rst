@@ -262,3 +262,46 @@ violations after its first two passes, as build 1's did; the run was
 stopped there, 52 minutes in, for want of time. The rest of detailed
 routing and the ECO, final, rehearsal and sign-off stages were not run in
 this clone.
+
+7. Held wires in the ECO route (trials eco held 1 and 2)
+========================================================
+
+The ECO stage's kept-wire route took 22.2 minutes for 162 nets in build
+1 (goal 10, ``signoff/pending``). The stage for changes on metal alone
+routes its nets with every other net made special, its wires copied as
+special wires, and took 64 s for 8 nets. Both trials put that route on
+the ECO stage: a scratch copy of ``flow/metal_eco.tcl`` (511b30d) with a
+first session that reads build 1's ``5_4_eco_placed.odb`` (84 changed
+cells, 162 touched nets), places the fillers as the ECO's route session
+does and writes the wire, cell and pin lists; then the copy's own route
+and check sessions, at 7 threads beside the clean clone of section 8.
+
+Trial eco held 1 held the 43,173 other nets. The route's passes counted
+222, 17 and 10 violations, then 4 in each of the 61 passes left, and it
+ended after 1,562 s with four shorts on M2, each between the output net
+of a new hold buffer and a held net (``net9905`` and ``net7237``,
+``net9922`` and ``_22993_``, ``net9978`` and ``net5545``, ``net9952``
+and ``_22692_``). A held wire over a new cell's pin cannot move, and the
+router found no other way into the pin.
+
+Trial eco held 2 also cleared, ahead of the route, every held net with a
+wire on M1 to M3 or a via up from M1 or M2 within 0.3 um of a changed
+cell: 1,089 nets, 1,251 rerouted in all. Its passes counted 3,997, 417,
+178, 8, 1, 1 and 0 violations, in 984 s, the first two 5 minutes 19 and
+5 minutes 50 each. The check session then found the 42,086 held nets
+with the wire signatures of the placed database, every cell in place and
+every rerouted net joined to its pins, but 410 checker violations at the
+rerouted wires (357 corner spacing, 45 end-of-line, 8 others), which the
+router does not check against special wires, and it also reported nets
+left unrouted, whose names were not looked into. A second round, which
+would route the held nets in those violations as ordinary nets, was not
+run: the first round alone had taken 19 minutes with the session that
+prepares it.
+
+Neither trial comes near the goal. With most nets special, the router's
+first two passes still cover the whole block, at 2.5 to 6 minutes each
+here, and the ECO's new cells stand where held wires run, which the
+router can only mend by moving them. The stage keeps its kept-wire route
+(22.2 minutes in build 1); ``closure:eco_kept_wires`` stays pending with
+that figure. Earlier attempts are in the ECO run record (trials S1, S2,
+5 and 7, and the rule trials on run 1.1's database).

@@ -68,6 +68,7 @@ what each marked run read or ran.
    rehearsal    511b30d    sign-off     +18.6   0         +12.9    0         0     5,770.8        release_1_3.rst             30
    release 1.3  75e6167    sign-off     +18.6   0         +12.9    0         0     5,770.8        release_1_3.rst             31
    1.3 clean    20379b3    global route +30.0   0         +15.2    0         n/a   5,762.7        release_1_3.rst             32
+   1.3 clean 2  22bd0d8    sign-off     +18.6   0         +12.9    0         0     5,770.8        release_1_3.rst             34
    eco held 1   n/a        ECO route    n/a     n/a       n/a      n/a       4     n/a            release_1_3.rst             7,33
    eco held 2   n/a        ECO route    n/a     n/a       n/a      n/a       410   n/a            release_1_3.rst             7,33
    ============ ========== ============ ======= ========= ======== ========= ===== ============== =========================== ======
@@ -144,11 +145,14 @@ Notes:
     ``--record`` on each, 8 nets rerouted.
 31. ``make signoff SIGNOFF_FLAGS=--release`` at 75e6167 in build 1's
     folder (every stage up to date by hash, 23 minutes): the three
-    configurations SIGNOFF PASS; at 1,000 ps setup reads +66.6 ps. No
-    clean clone has been built from an empty folder in this release.
+    configurations SIGNOFF PASS; at 1,000 ps setup reads +66.6 ps. The
+    clean clone of run 1.3 clean 2 repeats it from an empty folder.
 32. A clean clone with an empty build folder, ``make route`` stopped in
     detailed routing; the stage reports equal build 1's (record,
     section 6).
 33. Build 1's ECO placed database routed with every other net held as
     special wires, at 7 threads; DRC is the router's count at the end
     (held 1) and the checker's at the rerouted nets (held 2).
+34. ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` on a clean clone
+    with an empty build folder (115 minutes): the three configurations
+    SIGNOFF PASS, figures and final DEFs equal to build 1's.

@@ -11,7 +11,8 @@ Release 1.3 puts spare clusters into the base layout, closes and signs off
 both grades again on it, and carries one change routed on metal alone, the
 rehearsal, to sign-off (specification, section 12). This record gives the
 choice of the cluster grid, the hold margins by class, the build of the
-spare base and the rehearsal.
+spare base and the rehearsal, the release run, two trials of held wires
+in the ECO route, and the release on a clean clone.
 
 1. Cluster grid (trial grids)
 =============================
@@ -240,11 +241,10 @@ then the three sign-off runs side by side at 4 threads each.
    SIGNOFF PASS abelia_fim_1050: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS abelia_fim_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-``lock`` and ``record`` passed in each. Not run in this release: a
-``make signoff`` on a clean clone with an empty build folder. Build 1
-took its synthesis and floorplan from the folder (release 1.2's, whose
-inputs are unchanged), and the flow is deterministic at 8 threads, but
-that has not been shown for this release.
+``lock`` and ``record`` passed in each. Build 1 took its synthesis and
+floorplan from the folder (release 1.2's, whose inputs are unchanged);
+section 8 gives the same command on a clean clone with an empty build
+folder, which equals it.
 
 6. Clean clone to global routing (run 1.3 clean)
 ================================================
@@ -274,7 +274,8 @@ the ECO stage: a scratch copy of ``flow/metal_eco.tcl`` (511b30d) with a
 first session that reads build 1's ``5_4_eco_placed.odb`` (84 changed
 cells, 162 touched nets), places the fillers as the ECO's route session
 does and writes the wire, cell and pin lists; then the copy's own route
-and check sessions, at 7 threads beside the clean clone of section 8.
+and check sessions, at 7 threads beside the clean clone of section 8
+(whose run times are therefore not those of a machine to itself).
 
 Trial eco held 1 held the 43,173 other nets. The route's passes counted
 222, 17 and 10 violations, then 4 in each of the 61 passes left, and it
@@ -305,3 +306,46 @@ router can only mend by moving them. The stage keeps its kept-wire route
 (22.2 minutes in build 1); ``closure:eco_kept_wires`` stays pending with
 that figure. Earlier attempts are in the ECO run record (trials S1, S2,
 5 and 7, and the rule trials on run 1.1's database).
+
+8. Clean clone to sign-off (run 1.3 clean 2)
+============================================
+
+A clean clone of commit 22bd0d8 (flow, constraints and sign-off files
+equal to 75e6167's; later commits change only documents and the run
+record) ran ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` from an
+empty build folder, with the locked files beside it. It built every
+stage, the rehearsal included, in 115 minutes, the trials of section 7
+running beside it from the ECO stage on:
+
+.. table:: Stage times of the clean clone (8 threads)
+
+   ============= ====== =========================================
+   Stage         Time   Note
+   ============= ====== =========================================
+   synthesis     38 s
+   floorplan     46 s
+   placement     187 s  spares and scan stitch included
+   clock tree    343 s
+   route         2761 s
+   ECO           1882 s kept-wire route 1,550 s (build 1: 1,329 s)
+   final         162 s
+   metal         417 s  rehearsal route 61 s (build 1: 64 s)
+   ============= ====== =========================================
+
+Every project check passed (``check_spares_case`` failed on its bad
+input as it must), and the three sign-off runs ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS abelia_fim: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS abelia_fim_1050: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS abelia_fim_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with ``lock`` and ``record`` passed in each and ``frozen`` 7 of 7 in the
+rehearsal's. The figures equal build 1's: setup at SS +66.6 ps at
+1,000 ps and +18.6 ps at 952 ps, hold at FF +12.9 ps, 83.95 and 88.09 mW,
+5,770.8 um2. The final DEF of the base and of the rehearsal are byte for
+byte build 1's, the SPEF equal past its date line, the ECO report equal
+but for the route time, and ``views/`` and ``doc/spare_clusters.rst``
+equal to the committed files, so the clone's ``git status`` stayed
+clean.

@@ -63,7 +63,7 @@ FLOORPLAN_IN = $(STAMPS)/synth flow/floorplan.tcl flow/pins.tcl flow/pins.csv fl
 PLACE_IN     = $(STAMPS)/floorplan flow/scan_common.tcl flow/spares.tcl flow/scan_stitch.tcl flow/supply_connect.tcl
 CTS_IN       = $(STAMPS)/place flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_pins.tcl flow/scan_common.tcl flow/scan_reorder.tcl flow/stage_report.tcl constraints/func.sdc
 ROUTE_IN     = $(STAMPS)/cts flow/global_route.tcl flow/route_hold.tcl flow/grt_report.tcl flow/stage_report.tcl flow/filler.tcl
-ECO_IN       = $(STAMPS)/route flow/eco.tcl flow/clock_pins.tcl flow/global_route.tcl
+ECO_IN       = $(STAMPS)/route flow/eco.tcl flow/route_common.tcl flow/clock_pins.tcl flow/global_route.tcl
 FINAL_IN     = $(STAMPS)/eco flow/layer_rc.tcl flow/final_timing.tcl flow/stage_report.tcl
 
 .PHONY: all platform synth floorplan place cts route eco final views picture cell_counts check_withdrawn check_floorplan check_cases \

@@ -7,7 +7,6 @@
 # after it.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-package require sha256
 
 set part        $::env(ECO_PART)
 set reports     $::env(REPORTS_DIR)
@@ -15,18 +14,8 @@ set before_spef [file join $::env(OBJECTS_DIR) 5_4_eco_before.spef]
 set wires_file  [file join $::env(OBJECTS_DIR) 5_4_eco_wires.txt]
 set nets_file   [file join $::env(OBJECTS_DIR) 5_4_eco_nets.txt]
 
-# Wire data of a net, as stored
-proc wire_signature {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return none
-    }
-    set data {}
-    for {set index 0} {$index < [$wire length]} {incr index} {
-        lappend data [$wire getOpcode $index] [$wire getData $index]
-    }
-    return [sha2::sha256 [join $data ,]]
-}
+# wire_signature and access_failures
+source [file join [file dirname [info script]] route_common.tcl]
 
 proc extract_for_corners {spef} {
     set ::extracted 1
@@ -268,27 +257,7 @@ if {[string match repin* $part]} {
     if {![regexp {^repin([1-9])$} $part -> this_attempt]} {
         error "eco: unknown part $part"
     }
-    set logs [list [file join $::env(LOG_DIR) 5_4_eco_route.log]]
-    for {set attempt 1} {$attempt < $this_attempt} {incr attempt} {
-        lappend logs [file join $::env(LOG_DIR) 5_4_eco_repin$attempt.log]
-    }
-    set pins {}
-    foreach log $logs {
-        if {![file exists $log]} {
-            error "eco: $part needs the log $log"
-        }
-        set channel [open $log]
-        foreach line [split [read $channel] \n] {
-            if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-                lappend pins $pin
-            }
-        }
-        close $channel
-    }
-    set pins [lsort -unique $pins]
-    if {[llength $pins] == 0} {
-        error "eco: the failed routes' logs name no pin without an access point"
-    }
+    set pins [access_failures eco 5_4_eco $this_attempt]
     set margin [expr {2 * [$block getDbUnitsPerMicron]}]
     set cleared {}
     foreach pin $pins {

@@ -8,7 +8,6 @@
 # The released final database is copied in as 6_0_base.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-package require sha256
 
 set part          $::env(METAL_PART)
 set changes       $::env(METAL_CHANGES)
@@ -23,18 +22,8 @@ set spaced_file   [file join $::env(OBJECTS_DIR) 6_0_metal_spaced.txt]
 set rerouted_file [file join $::env(OBJECTS_DIR) 6_0_metal_rerouted.txt]
 set times_file    [file join $::env(OBJECTS_DIR) 6_0_metal_times.txt]
 
-# Wire data of a net, as stored
-proc wire_signature {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return none
-    }
-    set data {}
-    for {set index 0} {$index < [$wire length]} {incr index} {
-        lappend data [$wire getOpcode $index] [$wire getData $index]
-    }
-    return [sha2::sha256 [join $data ,]]
-}
+# wire_signature and access_failures
+source [file join [file dirname [info script]] route_common.tcl]
 
 # Special wires of a supply net, box by box
 proc supply_signature {net} {
@@ -406,27 +395,7 @@ if {[regexp {^(route|repin[1-9])$} $part]} {
     # name, N being the attempt, and routes them again with the changed nets.
     set cleared {}
     if {[regexp {^repin([1-9])$} $part -> this_attempt]} {
-        set logs [list [file join $::env(LOG_DIR) 6_0_metal_route.log]]
-        for {set attempt 1} {$attempt < $this_attempt} {incr attempt} {
-            lappend logs [file join $::env(LOG_DIR) 6_0_metal_repin$attempt.log]
-        }
-        set pins {}
-        foreach log $logs {
-            if {![file exists $log]} {
-                error "metal: $part needs the log $log"
-            }
-            set channel [open $log]
-            foreach line [split [read $channel] \n] {
-                if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-                    lappend pins $pin
-                }
-            }
-            close $channel
-        }
-        set pins [lsort -unique $pins]
-        if {[llength $pins] == 0} {
-            error "metal: the failed routes' logs name no pin without an access point"
-        }
+        set pins [access_failures metal 6_0_metal $this_attempt]
 
         # Pin boxes, grown
         set margin [expr {$this_attempt * [$block getDbUnitsPerMicron]}]

@@ -3,8 +3,9 @@
 # ==========================================================================
 # The base layout with the change of eco/rehearsal.chg routed on metal
 # alone (flow/metal_eco.tcl), timed at 952 ps under the 1,050 MHz grade's
-# limits and compared with the base's final database.
-include = ["signoff/abelia_fim_1050.limits.toml", "signoff/layout.toml"]
+# limits, with its modes and power (grade_1050.toml), and compared with the
+# base's final database.
+include = ["signoff/abelia_fim_1050.limits.toml", "signoff/layout.toml", "signoff/grade_1050.toml"]
 design  = "design.json"
 
 # The change keeps the function, so the base's synthesized netlist stands
@@ -12,19 +13,6 @@ design  = "design.json"
 synth = "build/flow/results/asap7/abelia_fim/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/abelia_fim/metal/6_final.odb"
 gds   = "build/flow/results/asap7/abelia_fim/metal/6_final.gds"
-
-# Modes, as in the 1,050 MHz grade
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-vars = { CLOCK_PERIOD_PS = "952" }
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-[power]
-workload = "test=workload +period_ns=0.952"
 
 # Everything but the metal and via layers stays as in the base
 [frozen]

@@ -393,7 +393,10 @@ if {[regexp {^(route|repin[1-9])$} $part]} {
     # A repin session clears the nets whose wires on M1 to M3, or vias up
     # from M1 and M2, lie within N um of a pin that the failed routes' logs
     # name, N being the attempt, and routes them again with the changed nets.
-    set cleared {}
+    # A later round keeps the nets that the earlier one cleared among the
+    # rerouted nets, with that round's wires: held, they would count as
+    # changed held nets, and the router could not repair them.
+    set cleared [expr {$repair ? [read_lines $cleared_file] : {}}]
     if {[regexp {^repin([1-9])$} $part -> this_attempt]} {
         set pins [access_failures metal 6_0_metal $this_attempt]
 

@@ -69,6 +69,8 @@ what each marked run read or ran.
    release 1.3  75e6167    sign-off     +18.6   0         +12.9    0         0     5,770.8        release_1_3.rst             31
    1.3 clean    20379b3    global route +30.0   0         +15.2    0         n/a   5,762.7        release_1_3.rst             32
    1.3 clean 2  22bd0d8    sign-off     +18.6   0         +12.9    0         0     5,770.8        release_1_3.rst             34
+   1.3 rebuild  6f6b541    sign-off     +18.6   0         +12.9    0         0     5,770.8        release_1_3.rst             35
+   repin trial  6f6b541*   metal route  n/a     n/a       n/a      n/a       2     n/a            release_1_3.rst             7,36
    eco held 1   n/a        ECO route    n/a     n/a       n/a      n/a       4     n/a            release_1_3.rst             7,33
    eco held 2   n/a        ECO route    n/a     n/a       n/a      n/a       410   n/a            release_1_3.rst             7,33
    ============ ========== ============ ======= ========= ======== ========= ===== ============== =========================== ======
@@ -156,3 +158,10 @@ Notes:
 34. ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` on a clean clone
     with an empty build folder (115 minutes): the three configurations
     SIGNOFF PASS, figures and final DEFs equal to build 1's.
+35. ``make signoff SIGNOFF_FLAGS=--release`` in build 1's folder from the
+    ECO stage on, started at 19a0f71; the metal stage and sign-off read
+    6f6b541's files. Final DEFs equal build 1's.
+36. The metal stage's ``repin1`` and a second round on the rehearsal's
+    database after a route log naming one pin, with 19a0f71's stage and
+    with 6f6b541's (scratch copy, 6 threads); DRC is the checker's markers
+    at the rerouted nets after the second round with 6f6b541's.

@@ -12,7 +12,9 @@ both grades again on it, and carries one change routed on metal alone, the
 rehearsal, to sign-off (specification, section 12). This record gives the
 choice of the cluster grid, the hold margins by class, the build of the
 spare base and the rehearsal, the release run, two trials of held wires
-in the ECO route, and the release on a clean clone.
+in the ECO route, the release on a clean clone, a test of the metal
+stage's pin-access fall-back, and a rebuild after the stages' shared
+procedures moved to one file.
 
 1. Cluster grid (trial grids)
 =============================
@@ -349,3 +351,75 @@ byte build 1's, the SPEF equal past its date line, the ECO report equal
 but for the route time, and ``views/`` and ``doc/spare_clusters.rst``
 equal to the committed files, so the clone's ``git status`` stayed
 clean.
+
+9. The metal stage's pin-access fall-back (trial repin)
+=======================================================
+
+The rehearsal's route met no pin without an access point, so the stage's
+``repin1`` session had run only on a test change with an earlier version
+of the stage. It was run again on the clean clone's rehearsal database
+(``6_0_connected.odb`` and the connect session's lists, section 8), in a
+scratch folder at 6 threads, after a route log holding one line added by
+hand: ``[ERROR DRT-1231] Pin _39841_/A does not have access point`` (the
+pin that the rehearsal's inverter pair drives). Then, as the stage's
+rounds do, a second round routed from the first round's wires with the
+held nets at the checker's markers as ordinary nets.
+
+.. table:: Fall-back on a route log naming ``_39841_/A``
+
+   ============================ ================ ================== ==================
+   Figure                       repin1           round 2, 19a0f71   round 2, 6f6b541
+   ============================ ================ ================== ==================
+   nets cleared at the pin      24               n/a                n/a
+   nets repaired for spacing    n/a              11                 11
+   rerouted nets                32               19                 43
+   detailed route, 6 threads    199 s            164 s              253 s
+   router violations            0                0                  0
+   checker markers at them      14               5                  2
+   held nets changed            0                20                 0
+   ============================ ================ ================== ==================
+
+The repin1 session ran once with each version of the stage, with equal
+figures but for the route time (199 and 221 s); the 6f6b541 column ran
+the file of that commit from a scratch copy, before it was committed.
+With 19a0f71's stage the second round held the 24 cleared nets as special
+wires with their new wires, so the check counted 20 of them as changed
+held nets, and the router could not move them to mend the markers they
+were in. Commit 6f6b541 keeps an earlier round's cleared nets among the
+rerouted nets (their wires kept, the router free to repair them); its
+second round changed no held net and left 2 markers, both
+``Lef58EolKeepOut`` on M3 at (171.54, 100.535) with ``net7127``, a
+cleared net, as their only source. The check fails on them, and with no
+held net among their sources no further round runs, so the stage stops
+there: the fall-back does not reach a database on this test. The same
+checker, in the same 9 boxes, put 137 markers with one source on nets
+that no round touched (97 ``Lef58EolKeepOut``, 23 metal spacing, 11
+end-of-line spacing, 6 minimum width), in a layout that sign-off's DRC
+passes; whether the two at ``net7127`` are of that kind was not
+established.
+
+10. Shared procedures, rebuilt (run 1.3 rebuild)
+================================================
+
+Commit 19a0f71 moved ``wire_signature`` and the ``DRT-1231`` log scan of
+``flow/eco.tcl`` and ``flow/metal_eco.tcl`` into ``flow/route_common.tcl``
+(an input of both stages' hashes), and the modes and power that
+``abelia_fim_1050.toml`` and ``abelia_fim_metal.toml`` repeated into
+``signoff/grade_1050.toml``. ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release`` then ran in build 1's folder: synthesis to
+route up to date by hash, the ECO stage again (2,045 s, its route
+1,727 s beside the trials of section 9), final, views, metal (480 s,
+route 67 s) and sign-off. Commit 6f6b541 (section 9) was made while the
+ECO stage ran, so the metal stage and the sign-off runs read that
+commit's files. The final DEFs of the base and of the rehearsal are byte
+for byte those of build 1, the stage reports equal but for run times,
+every project check passed, and:
+
+.. code-block:: text
+
+   SIGNOFF PASS abelia_fim: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS abelia_fim_1050: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS abelia_fim_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with ``lock``, ``record`` and (rehearsal) ``frozen`` passed, setup at SS
++66.6 and +18.6 ps, hold at FF +12.9 ps, as in build 1.

@@ -423,3 +423,8 @@ every project check passed, and:
 
 with ``lock``, ``record`` and (rehearsal) ``frozen`` passed, setup at SS
 +66.6 and +18.6 ps, hold at FF +12.9 ps, as in build 1.
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` on commit 933db65
+(this record's sections 9 and 10 added) in the same folder found every
+stage and the rehearsal up to date by hash and ended with the same three
+passes, every project check passing.

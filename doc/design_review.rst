@@ -126,10 +126,14 @@ The findings, their fixes and their cover are listed below.
                  driver.                                      route).                                      8.0 ps at FF, 43,332 held nets unchanged,
                                                                                                            8 nets rerouted, all of them changed nets
    S3   high     Every kept-wire route of release 1.2 stopped The stage clears the wires near a pin        the rehearsal's route: no ``DRT-1231``, 63
-                 on ``DRT-1231`` at a pin of an untouched     without access and routes again on metal     s at 8 threads, no net cleared; the fall-
-                 net, and the planned stage had no fall-back. only (``repin1``, ``repin2``), listing every back ran only on a test change with a
-                                                              net it cleared.                              ``DRT-1231`` line added to its log (82
-                                                                                                           nets cleared, routed clean), listed open
+                 on ``DRT-1231`` at a pin of an untouched     without access and routes again on metal     s at 8 threads, no net cleared. On the
+                 net, and the planned stage had no fall-back. only (``repin1``, ``repin2``), listing every rehearsal's database after a route log
+                                                              net it cleared.                              naming one pin (run record for release
+                                                                                                           1.3, section 9), ``repin1`` cleared 24
+                                                                                                           nets and routed clean; the next round left
+                                                                                                           2 checker markers with one cleared net as
+                                                                                                           their only source, so the stage stopped:
+                                                                                                           listed open
    S4   medium   The spares move legalization and add ungated The spare base is a new release: full        ``make signoff`` on run 1.3 build 1 with
                  sinks, so the tree, routes, insertion delay  rebuild, both grades signed off, views and   the release bars in both grades and for
                  and views all change.                        integration notes reissued.                  the rehearsal; ``make check_views`` on the

@@ -292,6 +292,8 @@ least +12.9 ps of hold at FF so that such a change needs no hold repair.
 - DRC is sampled on the windows that sign-off draws, not on the whole die.
 - The stage for changes on metal alone has carried only the rehearsal to
   sign-off. Its route met no pin without an access point there, so the
-  fall-back that clears wires around such a pin has run only on a test
-  change. The views in ``views/`` are the base layout's; none have been
+  fall-back that clears wires around such a pin has run only after route
+  logs with such a pin added by hand; on the rehearsal's database it
+  cleared 24 nets and routed them clean, and its next round stopped on two
+  checker markers. The views in ``views/`` are the base layout's; none have been
   written for the rehearsal's layout.

@@ -57,8 +57,11 @@ define hashed
 	fi
 endef
 
+# Synthesis reads the RTL of the checkout, or of a revision's patched copy
+SOURCE_ROOT ?= $(CURDIR)
 RTL         := $(shell sed -n '/"files"/,/]/p' design.json | grep -o 'rtl/[A-Za-z0-9_]*\.sv')
-SYNTH_IN    := $(RTL) constraints/func.sdc $(PLATFORM).inputs
+SYNTH_RTL   := $(addprefix $(abspath $(SOURCE_ROOT))/,$(RTL))
+SYNTH_IN    := $(SYNTH_RTL) constraints/func.sdc $(PLATFORM).inputs
 FLOORPLAN_IN = $(STAMPS)/synth flow/floorplan.tcl flow/pins.tcl flow/pins.csv flow/pdn.tcl flow/scan_swap.tcl
 PLACE_IN     = $(STAMPS)/floorplan flow/scan_common.tcl flow/spares.tcl flow/scan_stitch.tcl flow/supply_connect.tcl
 CTS_IN       = $(STAMPS)/place flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_pins.tcl flow/scan_common.tcl flow/scan_reorder.tcl flow/stage_report.tcl constraints/func.sdc
@@ -66,8 +69,9 @@ ROUTE_IN     = $(STAMPS)/cts flow/global_route.tcl flow/route_hold.tcl flow/grt_
 ECO_IN       = $(STAMPS)/route flow/eco.tcl flow/route_common.tcl flow/clock_pins.tcl flow/global_route.tcl
 FINAL_IN     = $(STAMPS)/eco flow/layer_rc.tcl flow/final_timing.tcl flow/stage_report.tcl
 
-.PHONY: all platform synth floorplan place cts route eco final views picture cell_counts check_withdrawn check_floorplan check_cases \
-        check_vt check_spares check_spares_case check_ir_sources scan_shift check_pins check_pins_case path_classes clock_figures check_views hold_cells early signoff clean_flow
+.PHONY: all platform synth reload_guard_source synth_reload_guard floorplan place cts route eco final views write_views views_reload_guard reload_guard_checks picture cell_counts check_withdrawn check_floorplan check_cases \
+        check_vt check_spares check_spares_case check_ir_sources scan_shift check_pins check_pins_case path_classes clock_figures check_views hold_cells \
+        check_clock_spacing check_clock_spacing_case early signoff clean_flow
 
 all: place
 
@@ -81,7 +85,7 @@ platform:
 # Synthesis
 # ==========================================================================
 synth: platform
-	$(call hashed,synth,$(SYNTH_IN),Synthesis,$(DONT_USE_SYNTH),1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
+	$(call hashed,synth,$(SYNTH_IN),Synthesis,$(DONT_USE_SYNTH),1_synth.odb,VERILOG_FILES="$(SYNTH_RTL)" do-yosys-canonicalize do-yosys do-1_synth)
 
 # First synthesis at each LEVELS value, for the choice of LEVELS
 cell_counts: platform
@@ -96,6 +100,37 @@ cell_counts: platform
 	        "LEVELS=$$levels" "$$cells" "$$area" $$levels $$variant >>$(WORK)/cell_counts.txt; \
 	done
 	@cat $(WORK)/cell_counts.txt
+
+# ==========================================================================
+# Reload-guard revision: patched copy and its synthesis
+# ==========================================================================
+# The patch applies to a copy of the RTL, model and bench in the build
+# folder, never to the checkout, and the copy gets a design description of
+# its own whose paths name it. Synthesis of the copy runs as the flow
+# variant reload_guard, so the base's netlist stays as built.
+REVISION_PATCH  := eco/reload_guard.patch
+REVISION_SOURCE := build/reload_guard/src
+REVISION_STAMP  := $(WORK)/stamps/reload_guard/source
+REVISION_IN      = $(REVISION_PATCH) design.json $(RTL) $(wildcard model/*.sv tb/*.sv)
+
+reload_guard_source:
+	@mkdir -p $(dir $(REVISION_STAMP))
+	@hash=$$(cat $(REVISION_IN) | sha256sum | cut -d' ' -f1); \
+	if [[ -f $(REVISION_STAMP) && -f $(REVISION_SOURCE)/design.json && $$(cat $(REVISION_STAMP)) == $$hash ]]; then \
+	    echo "reload_guard_source is up to date"; \
+	else \
+	    rm -f $(REVISION_STAMP); \
+	    rm -rf $(REVISION_SOURCE) && mkdir -p $(REVISION_SOURCE); \
+	    cp -r rtl model tb $(REVISION_SOURCE)/; \
+	    patch -p1 --no-backup-if-mismatch --forward -d $(REVISION_SOURCE) <$(REVISION_PATCH); \
+	    jq --arg root $(REVISION_SOURCE)/ \
+	        '.files |= map($$root + .) | .bench.files |= map($$root + .) | .model = $$root + .model' \
+	        design.json >$(REVISION_SOURCE)/design.json; \
+	    echo $$hash >$(REVISION_STAMP); \
+	fi
+
+synth_reload_guard: reload_guard_source
+	$(MAKE) --no-print-directory synth VARIANT=reload_guard SOURCE_ROOT=$(REVISION_SOURCE)
 
 # ==========================================================================
 # Floorplan
@@ -153,10 +188,14 @@ final: eco
 # ==========================================================================
 # Hand-off views
 # ==========================================================================
-# One session a corner for the timing models, then abstract and netlist
-VIEWS := $(CURDIR)/build/views
+# One session a corner for the timing models, then abstract and netlist.
+# write_views writes the views of VARIANT's final database into VIEWS.
+VIEWS ?= $(CURDIR)/build/views
 
 views: final
+	$(MAKE) --no-print-directory write_views
+
+write_views:
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	for corner in slow fast; do \
 	    $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=$$corner VIEWS_DIR=$(VIEWS) VIEWS_PART=model \
@@ -192,8 +231,9 @@ check_floorplan:
 # cluster table of the final database for the integration notes
 SPARES_ODB    ?= $(RESULTS)/6_final.odb
 SPARES_REPORT ?= doc/spare_clusters.rst
+SPARES_CHANGES ?=
 check_spares:
-	SPARES_ODB=$(SPARES_ODB) SPARES_REPORT=$(SPARES_REPORT) \
+	SPARES_ODB=$(SPARES_ODB) SPARES_REPORT=$(SPARES_REPORT) SPARES_CHANGES=$(SPARES_CHANGES) \
 	    SPARES_DISTANCE_MAX=$$(sed -n 's/^export SPARE_COVER *= *//p' flow/config.mk) \
 	    openroad -exit -no_splash scripts/check_spares.tcl
 
@@ -270,6 +310,26 @@ clock_figures:
 	done
 	@cat $(WORK)/clock_figures_slow.txt $(WORK)/clock_figures_fast.txt
 
+# Spacing of the rerouted nets to the clock nets with the tree's rule
+# (scripts/check_clock_spacing.tcl), of the rehearsal unless METAL_CHANGES
+# names another change file
+CLOCK_SPACING_ODB      ?= $(METAL_RESULTS)/6_final.odb
+CLOCK_SPACING_REROUTED ?= $(WORK)/objects/asap7/abelia_fim/$(METAL_VARIANT)/6_0_metal_rerouted.txt
+check_clock_spacing:
+	CLOCK_SPACING_ODB=$(CLOCK_SPACING_ODB) CLOCK_SPACING_REROUTED=$(CLOCK_SPACING_REROUTED) \
+	    openroad -exit -no_splash scripts/check_clock_spacing.tcl
+
+# check_clock_spacing on the rehearsal with an M4 wire of net7122 one track
+# from a clock wire
+check_clock_spacing_case:
+	openroad -exit -no_splash tests/cases/close_clock.tcl
+	@if $(MAKE) --no-print-directory check_clock_spacing CLOCK_SPACING_ODB=build/tests/close_clock.odb \
+	    CLOCK_SPACING_REROUTED=build/tests/close_clock_rerouted.txt | tee build/tests/close_clock.log; then \
+	    echo "check_clock_spacing passed a wire one track from a clock wire"; exit 1; fi
+	@grep -q '^check_clock_spacing: M4 net7122 .* 0\.024 um from clknet_0_clk_regs .* needs 0\.048 um$$' build/tests/close_clock.log || \
+	    { echo "check_clock_spacing failed, but not on the wire beside the clock wire"; exit 1; }
+	@echo "check_clock_spacing_case: check_clock_spacing failed on the wire beside the clock wire"
+
 # Hand-off views read back against the routed block
 check_views:
 	VIEWS_DIR=$(VIEWS) VIEWS_RESULTS=$(RESULTS) scripts/check_views.sh
@@ -300,23 +360,26 @@ check_cases:
 	    echo "hold_cells passed a hold buffer that drives nothing"; exit 1; fi
 	$(MAKE) --no-print-directory check_pins_case
 	$(MAKE) --no-print-directory check_spares_case
-	@echo "check_cases: all nine checks failed on their bad inputs"
+	$(MAKE) --no-print-directory check_clock_spacing_case
+	@echo "check_cases: all ten checks failed on their bad inputs"
 
 # ==========================================================================
 # Sign-off
 # ==========================================================================
-# Everything from a clean checkout to GDS and views, the rehearsal change
-# on metal alone, the project's own checks, then the whole sign-off run of
-# each grade on the base layout and of the rehearsal, side by side at half
-# the threads each, or one after the other with --record, since each writes
+# Everything from a clean checkout to GDS and views, both changes on metal
+# alone, the project's own checks, then the whole sign-off run of the five
+# configurations (both grades of the base layout, the rehearsal, both
+# grades of the reload-guard revision), side by side at three threads
+# each, or one after the other with --record, since each writes
 # runs/signoff.csv. Every step runs; any failure fails.
-SIGNOFF_NAMES := abelia_fim abelia_fim_1050 abelia_fim_metal
+SIGNOFF_NAMES ?= abelia_fim abelia_fim_1050 abelia_fim_metal abelia_fim_reload_guard abelia_fim_reload_guard_1050
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS  := $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
+SIGNOFF_JOBS  ?= 3
 
-signoff: views metal
+signoff: views metal synth_reload_guard views_reload_guard
 	@rm -f $(WORK)/signoff_failed
-	for step in check_withdrawn check_floorplan check_vt check_spares check_spares_case check_ir_sources scan_shift check_pins check_views hold_cells; do \
+	for step in check_withdrawn check_floorplan check_vt check_spares check_spares_case check_ir_sources scan_shift check_pins check_views hold_cells \
+	            check_clock_spacing check_clock_spacing_case reload_guard_checks; do \
 	    $(MAKE) --no-print-directory $$step || echo $$step >>$(WORK)/signoff_failed; \
 	done
 	scripts/xcheck.sh || echo xcheck >>$(WORK)/signoff_failed
@@ -339,6 +402,29 @@ clean_flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(WORK)/stamps
 
 # ==========================================================================
-# Change on metal alone
+# Changes on metal alone
 # ==========================================================================
 include flow/metal.mk
+
+# ==========================================================================
+# Reload-guard revision: views and checks
+# ==========================================================================
+REVISION_VARIANT := metal_reload_guard
+REVISION_RESULTS := $(WORK)/results/asap7/abelia_fim/$(REVISION_VARIANT)
+REVISION_VIEWS   := $(CURDIR)/build/views_reload_guard
+
+views_reload_guard: metal
+	$(MAKE) --no-print-directory write_views VARIANT=$(REVISION_VARIANT) VIEWS=$(REVISION_VIEWS)
+
+# The spares that the change file takes, the chains, the clock spacing of
+# the new wires, the views and the four-state simulation, on the revision
+reload_guard_checks: reload_guard_source
+	@rm -f $(WORK)/reload_guard_failed
+	$(MAKE) --no-print-directory check_spares SPARES_ODB=$(REVISION_RESULTS)/6_final.odb SPARES_REPORT= \
+	    SPARES_CHANGES=eco/reload_guard.chg || echo check_spares >>$(WORK)/reload_guard_failed
+	$(MAKE) --no-print-directory scan_shift SCAN_ODB=$(REVISION_RESULTS)/6_final.odb || echo scan_shift >>$(WORK)/reload_guard_failed
+	$(MAKE) --no-print-directory check_clock_spacing METAL_CHANGES=eco/reload_guard.chg || echo check_clock_spacing >>$(WORK)/reload_guard_failed
+	$(MAKE) --no-print-directory check_views VARIANT=$(REVISION_VARIANT) VIEWS=$(REVISION_VIEWS) || echo check_views >>$(WORK)/reload_guard_failed
+	scripts/xcheck.sh $(REVISION_SOURCE)/rtl || echo xcheck >>$(WORK)/reload_guard_failed
+	@if [[ -s $(WORK)/reload_guard_failed ]]; then echo "reload_guard_checks: failed: $$(tr '\n' ' ' <$(WORK)/reload_guard_failed)"; exit 1; fi
+	@echo "reload_guard_checks: PASS"

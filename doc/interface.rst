@@ -11,7 +11,9 @@ Abelia-FIM takes insert, lookup and configuration requests as 256-bit beats
 on its west edge and returns lookup results and flushed page records on its
 east edge. Every port is synchronous to the rising edge of ``clk``. This
 document states what is seen at the ports, exactly enough to build a
-self-checking testbench from it.
+self-checking testbench from it. It covers release 1.3 and the
+reload-guard revision (release 1.4), which differ only in the reload guard
+of section 4.3.
 
 1. Conventions
 ==============
@@ -84,18 +86,20 @@ request are listed below. Bits not listed are ignored.
 
 .. table:: Request opcodes
 
-   ====== ============== ===================================================
+   ====== ============== ======================================================
    Code   Name           Fields
-   ====== ============== ===================================================
+   ====== ============== ======================================================
    0      ``NOP``        none
    1      ``INSERT``     entry in [127:0]
    2      ``LOOKUP``     tag in [143:128], key in [127:64]
-   3      ``SET_LEVELS`` level enable mask in [3:0], bit n for level n
+   3      ``SET_LEVELS`` level enable mask in [3:0], bit n for level n, and
+                         reload guard in [4] in the reload-guard revision
+                         (release 1.4), a bit that release 1.3 ignores
    4      ``SET_PAGE``   page address in [31:0]
    5      ``LOAD_FENCE`` level in [137:136], index in [135:128], key in [127:64]
    6      ``SEAL``       none
    7-15   reserved       none, taken and ignored like ``NOP``
-   ====== ============== ===================================================
+   ====== ============== ======================================================
 
 Mask bits and ``LOAD_FENCE`` levels at or above ``LEVELS`` are ignored.
 
@@ -146,6 +150,58 @@ does nothing, and in particular binds no address.
 Every request takes effect in the order in which it was taken. A lookup
 sees every ``SET_LEVELS`` and ``LOAD_FENCE`` taken before it and none taken
 after it.
+
+A level is reloaded by the following sequence, which is valid in both
+releases.
+
+1. ``SET_LEVELS`` with bit n clear disables level n.
+2. 256 ``LOAD_FENCE`` requests write the level's new keys.
+3. ``SET_LEVELS`` with bit n set enables the level again.
+
+A single key of an enabled level may also be replaced in place, as long as
+the keys stay ascending by index.
+
+The reload-guard revision (release 1.4) adds a reload guard, so that a
+level reloaded while it is enabled is never searched half loaded. Its
+register is written by ``SET_LEVELS`` together with the mask, as listed
+below.
+
+.. table:: Registers written by ``SET_LEVELS``
+
+   =================== ========== =========== ==================================
+   Register            Width      After reset Written from
+   =================== ========== =========== ==================================
+   level enable mask   ``LEVELS`` zero        ``req_data[LEVELS-1:0]``
+   reload guard        1          zero        ``req_data[4]``, in the
+                                              reload-guard revision (release
+                                              1.4) only
+   =================== ========== =========== ==================================
+
+While the guard is set, a ``LOAD_FENCE`` to an enabled level n writes its
+key as before and also disables level n. The level is disabled at the edge
+at which a ``SET_LEVELS`` taken at the same edge as the ``LOAD_FENCE`` would
+write the mask, so lookups see the change as they would see that
+``SET_LEVELS`` (section 8.3). The level stays disabled until a
+``SET_LEVELS`` enables it again. A ``LOAD_FENCE`` to a disabled level is
+not changed by the guard. While the guard is clear, every request behaves
+as in release 1.3. A host written for release 1.3 must therefore send bit
+4 of ``SET_LEVELS`` low, because the reload-guard revision (release 1.4)
+no longer ignores it.
+
+With the guard, a level is reloaded by the following sequence.
+
+1. ``SET_LEVELS`` with bit 4 set and the mask unchanged sets the guard. It
+   is needed once after reset, and every later ``SET_LEVELS`` keeps bit 4
+   set.
+2. 256 ``LOAD_FENCE`` requests write the level's new keys. The first one
+   disables level n.
+3. ``SET_LEVELS`` with bits 4 and n set enables the level again with its
+   new keys.
+
+A ``SET_LEVELS`` sent during step 2 must keep bit n clear. The first
+sequence stays valid with the guard set. A host that replaces single keys
+of an enabled level in place keeps the guard clear, because with it set
+each such ``LOAD_FENCE`` disables the level.
 
 5. Lookup results
 =================
@@ -258,6 +314,10 @@ The following table gives the outcome where requests can meet.
    Lookup for an insert not yet frozen     misses, or finds an older copy in the frozen run
    ``SET_LEVELS`` or ``LOAD_FENCE`` and    a lookup taken before the request is not affected;
    lookups in flight                       a lookup taken after it sees it
+   Guarded ``LOAD_FENCE`` and lookups in   see 8.3
+   flight (release 1.4)
+   ``SET_LEVELS`` during a guarded reload  see 8.3
+   (release 1.4)
    ``SET_PAGE`` and a closing run          the run closed before the ``SET_PAGE`` was taken
                                            keeps its bound address
    Freeze swap                             see 8.1
@@ -290,6 +350,38 @@ fingerprint read in 17 cycles and, once every bank is in use, slows
 inserts. It stops neither, so a run closed during the burst is frozen and
 searched by the burst's later lookups. Every result stays exact and the
 latency stays L.
+
+8.3 Reload guard
+----------------
+
+In the reload-guard revision (release 1.4), requests to a level meet as
+listed below. A guarded reload is a reload of level n with the guard set,
+from its first ``LOAD_FENCE`` up to the ``SET_LEVELS`` that enables the
+level again.
+
+.. table:: Outcomes in the reload-guard revision (release 1.4)
+
+   ======================================= ====================================================
+   Case                                    Outcome
+   ======================================= ====================================================
+   Guard set, ``LOAD_FENCE`` to enabled    the key is written, and level n is disabled
+   level n, in a reload or a single-key    (section 4.3)
+   update
+   Lookup taken before that ``LOAD_FENCE`` searches level n as before, on the keys written
+                                           before it
+   Lookup taken after that ``LOAD_FENCE``  valid bit n clear and segment byte n zero, until a
+                                           ``SET_LEVELS`` enables level n again
+   Guard set, ``LOAD_FENCE`` to a          as in release 1.3
+   disabled level
+   Guard clear                             every request as in release 1.3
+   ``SET_LEVELS`` with bit n set during a  level n is enabled on the keys written up to then,
+   guarded reload of level n               old and new mixed, so lookups taken after it get
+                                           an undefined segment byte n with valid bit n set.
+                                           The reload's next ``LOAD_FENCE`` disables level n
+                                           again.
+   Ports, ``req_ready``, latency,          as in release 1.3
+   throughput and page records
+   ======================================= ====================================================
 
 9. Reset
 ========

@@ -15,7 +15,9 @@ lookups from the frozen run and from summaries of up to four DRAM index
 levels. It is one flat hard block, ``abelia_fim``, closed in ASAP7 at
 the slow corner (SS, 0.63 V, 100 C) on the memory release in which every
 memory is ``fakeram_256x64``, in two grades on one layout: 1,000 MHz and
-1,050 MHz (section 8).
+1,050 MHz (section 8). The base layout is release 1.3, which carries spare
+cells for changes on metal alone. The reload-guard revision (release 1.4)
+adds one configuration register to it on metal alone (section 12.3).
 
 The ports, packets, results and page records, and everything that can be
 seen at the ports, are specified in the Abelia-FIM interface document. This
@@ -28,7 +30,9 @@ Requests arrive on a 256-bit valid/ready stream at the west edge. An insert
 carries a 128-bit entry (64-bit fingerprint, 48-bit block address, 16-bit
 reference count). A lookup carries a 16-bit tag and a fingerprint.
 Configuration requests set the level enable mask, set the page address
-register, load fence keys into the summaries and seal a partial run.
+register, load fence keys into the summaries and seal a partial run. In
+the reload-guard revision (release 1.4), ``SET_LEVELS`` also sets a reload
+guard (section 12.3).
 
 Inserts are sorted in groups of four by the run former and written to the
 fill bank. A full or sealed run is merged into one sorted run of 256 by a
@@ -107,7 +111,9 @@ The units are listed from west to east. Each is one module.
    ====================== =========================================================
    reset tree             three registered stages from ``rst_n`` to the units
    request port           west input register, opcode decode, ``req_ready``
-   configuration          level enables, page address register, fence write staging
+   configuration          level enables, page address register, fence write
+                          staging, and the reload guard in the reload-guard
+                          revision (release 1.4)
    run former             collects four inserts, sorts them, writes the group
    bank controller        bank roles and rotation, per-bank page address and
                           entry count, port select of every bank macro
@@ -658,7 +664,9 @@ table, and a trial with the present feed points on its layout).
 A slice that has gone to masks can be mended only on its metal and via
 layers. The base layout therefore carries spare cells, and one change
 routed on metal alone, the rehearsal, is built and signed off with every
-release so that the path for a real fix is known to work.
+release so that the path for a real fix is known to work. The reload-guard
+revision (release 1.4) is the first change of function made this way
+(section 12.3).
 
 12.1 Spare clusters
 -------------------
@@ -750,3 +758,67 @@ keeps at least +12 ps of hold at every corner in both modes (section 8),
 against the +10 ps goal. A real fix that needs more registers or gates
 than one or two clusters hold, or a threshold swap, needs the base layers
 again.
+
+12.3 The reload-guard revision (release 1.4)
+--------------------------------------------
+
+The host disables a level before it reloads the level's 256 fence keys. A
+level reloaded while it is enabled is searched on a mix of old and new
+keys, so a lookup's segment index for that level is undefined while its
+valid bit is set. Release 1.3 also allows a host to replace single keys of
+an enabled level in order, and the block cannot tell such an update from a
+reload, so the guard is opt-in. The host sequences and the outcomes at the ports
+are given in the interface document, sections 4.3 and 8.3.
+
+The configuration unit of the reload-guard revision (release 1.4) holds
+the two registers below. A ``SET_LEVELS`` taken at edge A writes both at
+edge A + 1, the edge at which a lookup taken at A captures the level mask
+(section 4.1), so that lookup sees the old mask and every later lookup
+the new one.
+
+.. table:: Registers written by ``SET_LEVELS`` in the reload-guard revision (release 1.4)
+
+   ==================== ======== ====== ====================================================
+   Register             Bits     Reset  Next state, in order of priority
+   ==================== ======== ====== ====================================================
+   ``level_enable[n]``  1        0      cleared by a guarded ``LOAD_FENCE`` to level n,
+                                        else request bit n on a ``SET_LEVELS``, else held
+   ``reload_guard``     1        0      request bit 4 on a ``SET_LEVELS``, else held
+   ==================== ======== ====== ====================================================
+
+A guarded ``LOAD_FENCE`` is one taken while ``reload_guard`` is set. Its
+key is written as in release 1.3 (section 5.3). If it is taken at edge A
+and its level n is enabled, it also clears ``level_enable[n]`` at edge
+A + 1, the edge at which a ``SET_LEVELS`` taken at A would write the mask.
+Lookups taken before A therefore search level n as before, and lookups
+taken after A find it disabled until a ``SET_LEVELS`` enables it again. A
+guarded ``LOAD_FENCE`` to a disabled level changes nothing but its key.
+While ``reload_guard`` is clear, the block behaves exactly as release 1.3.
+
+In the next-state logic of ``level_enable`` the clear takes priority over
+the ``SET_LEVELS`` write. The two are never taken in one cycle, because
+the port takes one request an edge. Equivalence compares each register's
+next state over every input, reachable or not, however, so the RTL must
+give the priority that the gates implement.
+
+Everything else stays as in release 1.3: the ports, ``req_ready``, the
+latencies of section 5.6 (lookup 14, merge 823 and flush 766 cycles), the
+intervals of one insert in 4 cycles and one lookup in 12, and the page
+records.
+
+The base layout, its RTL and its scripts stay as released in release 1.3,
+so ``make`` still rebuilds release 1.3 exactly. The reload-guard revision
+(release 1.4) is built on metal alone from release 1.3's spare cells by
+the stage of section 12.2, in a flow variant of its own, and
+``reload_guard`` is a spare flip-flop, which is already on a scan chain
+and an ungated branch of the clock tree. Its RTL change is a patch in
+``eco/`` that ``make`` applies to a copy in the build folder, never to the
+committed files. The spare cells and gates that it takes are listed in the
+integration notes.
+
+The reload-guard revision (release 1.4) is signed off in both grades. Its
+``[frozen]`` table starts from release 1.3's final database and keeps
+``base_layers``, ``outline``, ``pins``, ``pin_order``, ``ports`` and
+``clock_tree``. It does not keep ``logic``, because the function changes,
+and equivalence compares the changed layout with the patched RTL
+instead.

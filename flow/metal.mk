@@ -1,31 +1,35 @@
 # ==========================================================================
-# metal.mk  Change on metal alone as the flow variant metal
+# metal.mk  Changes on metal alone, one flow variant a change file
 # ==========================================================================
-# Included by the Makefile. 'make metal' copies the released final
+# Included by the Makefile. 'make metal' builds each change file of eco/
+# as the flow variant metal_NAME, with its own results, logs and stamp.
+# 'make metal_variant METAL_CHANGES=FILE' copies the released final
 # database into the variant's results, runs the sessions of
 # flow/metal_eco.tcl through ORFS, then the final report and GDS as the
 # final target does for the base. It reruns when the hash of its inputs
 # (base database, change file, scripts, finishing settings) differs from
 # its stamp.
 
+METAL_FILES   ?= $(sort $(wildcard eco/*.chg))
 METAL_CHANGES ?= eco/rehearsal.chg
 METAL_CORES   ?= $(NUM_CORES)
+METAL_VARIANT := metal_$(basename $(notdir $(METAL_CHANGES)))
 
 # A test on a copied database names its results folder in METAL_BASE and
 # leaves METAL_AFTER empty, so that no stage of the base is built.
 METAL_BASE    ?= $(RESULTS)
 METAL_AFTER   ?= final
 
-METAL_RESULTS := $(WORK)/results/asap7/abelia_fim/metal
-METAL_SPACED  := $(WORK)/objects/asap7/abelia_fim/metal/6_0_metal_spaced.txt
-METAL_REPORT  := $(WORK)/reports/asap7/abelia_fim/metal/6_0_metal.rpt
-METAL_STAMP   := $(WORK)/stamps/metal/metal
+METAL_RESULTS := $(WORK)/results/asap7/abelia_fim/$(METAL_VARIANT)
+METAL_SPACED  := $(WORK)/objects/asap7/abelia_fim/$(METAL_VARIANT)/6_0_metal_spaced.txt
+METAL_REPORT  := $(WORK)/reports/asap7/abelia_fim/$(METAL_VARIANT)/6_0_metal.rpt
+METAL_STAMP   := $(WORK)/stamps/$(METAL_VARIANT)/metal
 METAL_IN       = $(METAL_BASE)/6_final.odb $(METAL_BASE)/6_final.sdc $(METAL_CHANGES) \
                  flow/metal_eco.tcl flow/route_common.tcl flow/metal.mk flow/global_route.tcl \
                  flow/layer_rc.tcl flow/final_timing.tcl flow/stage_report.tcl
 
 METAL_ORFS = env OMP_NUM_THREADS=$(METAL_CORES) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-             DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=metal \
+             DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(METAL_VARIANT) \
              NUM_CORES=$(METAL_CORES) LEVELS=$(LEVELS) DONT_USE_CELLS="$(DONT_USE)" \
              METAL_CHANGES=$(abspath $(METAL_CHANGES))
 
@@ -54,15 +58,20 @@ METAL_ROUNDS = for round in 1 2 3; do \
                done; \
                test -s $(METAL_RESULTS)/6_1_fill.odb || { echo "metal: checks failed after three rounds"; exit 1; }
 
-.PHONY: metal
+.PHONY: metal metal_variant
 metal: $(METAL_AFTER)
+	for changes in $(METAL_FILES); do \
+	    $(MAKE) --no-print-directory metal_variant METAL_CHANGES=$$changes METAL_AFTER=; \
+	done
+
+metal_variant: $(METAL_AFTER)
 	@mkdir -p $(dir $(METAL_STAMP))
 	@hash=$$( { cat $(METAL_IN); $(call settings,Finishing); echo "$(LEVELS) $(DONT_USE)"; } | sha256sum | cut -d' ' -f1 ); \
 	if [[ -f $(METAL_STAMP) && -f $(METAL_RESULTS)/6_final.gds && $$(cat $(METAL_STAMP)) == $$hash ]]; then \
-	    echo "metal is up to date"; \
+	    echo "$(METAL_VARIANT) is up to date"; \
 	else \
 	    rm -f $(METAL_STAMP); \
-	    rm -rf $(METAL_RESULTS) $(WORK)/{logs,reports,objects}/asap7/abelia_fim/metal; \
+	    rm -rf $(METAL_RESULTS) $(WORK)/{logs,reports,objects}/asap7/abelia_fim/$(METAL_VARIANT); \
 	    mkdir -p $(METAL_RESULTS); \
 	    start=$$(date +%s); \
 	    cp $(METAL_BASE)/6_final.odb $(METAL_RESULTS)/6_0_base.odb; \
@@ -72,7 +81,7 @@ metal: $(METAL_AFTER)
 	    ( $(METAL_ROUNDS) ) || { cat $(METAL_REPORT); exit 1; }; \
 	    $(METAL_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds; \
 	    test -s $(METAL_RESULTS)/6_final.gds || { echo "metal: 6_final.gds was not written"; exit 1; }; \
-	    echo "metal took $$(( $$(date +%s) - start )) s"; \
+	    echo "$(METAL_VARIANT) took $$(( $$(date +%s) - start )) s"; \
 	    echo $$hash >$(METAL_STAMP); \
 	fi
 	@cat $(METAL_REPORT)

@@ -325,8 +325,20 @@ if {$part eq "connect"} {
             error "metal: [file tail $changes]: $name drives a net with every input still tied"
         }
     }
+    # A spare flip-flop's output is already on its scan chain: taken as a
+    # register, it drives the net that its chain link has, and other lines
+    # give that net its new loads.
     foreach name [dict keys $joined] {
-        if {![dict exists $driven $name]} {
+        if {[dict exists $driven $name]} {
+            continue
+        }
+        set output {}
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set output [[$iterm getNet] getName]
+            }
+        }
+        if {$output eq "" || ![dict exists $loads $output]} {
             error "metal: [file tail $changes]: $name takes inputs and drives nothing"
         }
     }

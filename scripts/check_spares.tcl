@@ -4,18 +4,21 @@
 # Usage: openroad -exit -no_splash scripts/check_spares.tcl
 # Environment: SPARES_ODB (database), SPARES_DISTANCE_MAX (largest distance
 # in um from a standard-cell site to the nearest cluster), SPARES_REPORT
-# (optional: the cluster table, one line a cluster).
+# (optional: the cluster table, one line a cluster), SPARES_CHANGES
+# (optional: a change file of eco/, whose spare pins are taken as used).
 #
 # Checks each cluster of flow/spares.tcl: the cells by type, every gate
 # input on a tie of its cluster, every gate output open, every cell placed
 # fixed on a row, dont_touch on the gates and ties, and the flip-flop with
 # D on the low tie, SI and QN on a scan chain, SE on scan_en and CLK on an
-# ungated branch of the clock tree. Then the largest distance from a site
-# of any row to the nearest cluster's centre.
+# ungated branch of the clock tree. A pin that the change file names must
+# be on the net that it gives instead. Then the largest distance from a
+# site of any row to the nearest cluster's centre.
 
 set odb          $::env(SPARES_ODB)
 set distance_max $::env(SPARES_DISTANCE_MAX)
 set report       [expr {[info exists ::env(SPARES_REPORT)] ? $::env(SPARES_REPORT) : ""}]
+set changes      [expr {[info exists ::env(SPARES_CHANGES)] ? $::env(SPARES_CHANGES) : ""}]
 
 set misses 0
 proc miss {message} {
@@ -36,6 +39,37 @@ set dbu   [$block getDbUnitsPerMicron]
 proc um {value} {
     return [expr {double($value) / $::dbu}]
 }
+
+# Spare pins that the change file uses, with their nets
+set used [dict create]
+if {$changes ne ""} {
+    if {![file readable $changes]} {
+        puts "check_spares: FAIL no change file $changes"
+        exit 1
+    }
+    set channel [open $changes]
+    set number 0
+    foreach line [split [read $channel] \n] {
+        incr number
+        set text [string trim [regsub {#.*$} $line {}]]
+        if {$text eq ""} {
+            continue
+        }
+        if {![regexp {^(connect|drive|move)\s+(\S+)/([^/\s]+)\s+(\S+)$} $text -> kind inst pin net]} {
+            puts "check_spares: FAIL [file tail $changes] line $number not understood: $text"
+            exit 1
+        }
+        if {$kind ne "move"} {
+            dict set used $inst/$pin $net
+        }
+    }
+    close $channel
+    if {[dict size $used] == 0} {
+        puts "check_spares: FAIL [file tail $changes] uses no spare pin"
+        exit 1
+    }
+}
+set used_seen [dict create]
 
 # Cells of a cluster, as flow/spares.tcl makes them
 set expected {
@@ -191,7 +225,13 @@ dict for {index cells} $clusters {
             }
             set pin "${prefix}_$cell/[[$iterm getMTerm] getName]"
             set net [$iterm getNet]
-            if {[$iterm isInputSignal]} {
+            if {[dict exists $used $pin]} {
+                dict set used_seen $pin 1
+                set name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+                if {$name ne [dict get $used $pin]} {
+                    miss "$pin is on $name, not on [dict get $used $pin] as the change file says"
+                }
+            } elseif {[$iterm isInputSignal]} {
                 if {$net eq "NULL"} {
                     miss "$pin is open"
                 } elseif {$net ne [dict get $ties lo] && $net ne [dict get $ties hi]} {
@@ -209,7 +249,13 @@ dict for {index cells} $clusters {
     # Flip-flop: D low, SI and QN on a chain, SE on scan_en, CLK on the tree
     set flop [dict get $cells flop0]
     set name "${prefix}_flop0"
-    if {[[$flop findITerm D] getNet] ne [dict get $ties lo]} {
+    set net [[$flop findITerm D] getNet]
+    if {[dict exists $used $name/D]} {
+        dict set used_seen $name/D 1
+        if {$net eq "NULL" || [$net getName] ne [dict get $used $name/D]} {
+            miss "$name/D is not on [dict get $used $name/D] as the change file says"
+        }
+    } elseif {$net ne [dict get $ties lo]} {
         miss "$name/D is not on the low tie of its cluster"
     }
     lassign [source_of [[$flop findITerm SI] getNet]] kind from
@@ -288,12 +334,33 @@ if {$worst_um > $distance_max} {
         [um [lindex $worst_at 0]] [um [lindex $worst_at 1]] $worst_um $distance_max]
 }
 
+# Every used pin is a spare's
+foreach pin [dict keys $used] {
+    if {![dict exists $used_seen $pin]} {
+        miss "$pin of the change file is no gate pin or flip-flop D of a cluster"
+    }
+}
+
 # ==========================================================================
 # Summary
 # ==========================================================================
 puts "check_spares: [dict size $clusters] clusters, $cells_total spare cells and [expr {[dict get $counts TIELOx1_ASAP7_75t_L] + [dict get $counts TIEHIx1_ASAP7_75t_L]}] ties"
 foreach master [lsort [dict keys $counts]] {
     puts [format "check_spares:   %5d %s" [dict get $counts $master] $master]
+}
+if {[dict size $used] > 0} {
+    set taken [dict create]
+    foreach pin [dict keys $used] {
+        regexp {^spare_([0-9]+)_([a-z0-9]+)/} $pin -> index cell
+        dict set taken $index $cell 1
+    }
+    set cells_used 0
+    foreach index [lsort -integer [dict keys $taken]] {
+        set names [lsort [dict keys [dict get $taken $index]]]
+        incr cells_used [llength $names]
+        puts "check_spares:   cluster $index uses [join $names {, }]"
+    }
+    puts "check_spares: [file tail $changes] uses $cells_used spare cells in [dict size $taken] clusters, [expr {$cells_total - $cells_used}] left"
 }
 puts [format "check_spares: largest distance from a row site to a cluster %.2f um at (%.2f, %.2f), limit %s um" \
     $worst_um [um [lindex $worst_at 0]] [um [lindex $worst_at 1]] $distance_max]

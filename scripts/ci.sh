@@ -3,7 +3,8 @@
 # ci.sh  Landing checks: function, flow to placement, scan, pins, spares
 # ==========================================================================
 # Every step runs, and the script fails if any step fails. The function
-# group and the flow run side by side, 4 and 8 threads.
+# groups of the base and of the reload-guard revision run one after the
+# other beside the flow, 4 and 8 threads.
 set -u
 cd "$(dirname "$0")/.."
 out=build/ci
@@ -32,15 +33,26 @@ for tool in signoff openroad yosys verilator iverilog jq klayout; do
   command -v "$tool" >/dev/null || { echo "FAIL  tool $tool not found"; echo "0 passed, 1 failed"; exit 1; }
 done
 
-# Both grades' configurations read
-step configs   bash -c 'for name in abelia_fim abelia_fim_1050 abelia_fim_metal; do signoff validate signoff/$name.toml || exit 1; done'
+# Every configuration read
+step configs   bash -c 'for name in abelia_fim abelia_fim_1050 abelia_fim_metal abelia_fim_reload_guard abelia_fim_reload_guard_1050; do
+  signoff validate signoff/$name.toml || exit 1; done'
 
-# Function group, in the background
+# Reload-guard revision: the patched copy of RTL, model and bench
+step revision  make --no-print-directory reload_guard_source
+
+# Function group of the base, then of the revision, in the background
 (
   signoff run signoff/abelia_fim.toml --only lock,design,bench,coverage,mutants \
     --out "$out/signoff-function" -j 4
 ) >"$out/function.log" 2>&1 &
 function_job=$!
+(
+  wait_for=$function_job
+  while kill -0 "$wait_for" 2>/dev/null; do sleep 5; done
+  signoff run signoff/abelia_fim_reload_guard.toml --only design,bench,coverage,mutants \
+    --out "$out/signoff-revision" -j 4
+) >"$out/revision_function.log" 2>&1 &
+revision_job=$!
 
 # Flow through placement, then its checks
 step flow      make --no-print-directory place NUM_CORES=8
@@ -49,6 +61,7 @@ step floorplan make --no-print-directory check_floorplan NUM_CORES=8
 step early     signoff run signoff/abelia_fim.toml --early \
   build/flow/results/asap7/abelia_fim/base/3_place.odb --out "$out/signoff-early" -j 8
 step xcheck    scripts/xcheck.sh
+step xcheck_revision scripts/xcheck.sh build/reload_guard/src/rtl
 step scan      make --no-print-directory scan_shift SCAN_ODB=build/flow/results/asap7/abelia_fim/base/3_place.odb
 step vt        make --no-print-directory check_vt VT_ODB=build/flow/results/asap7/abelia_fim/base/3_place.odb
 step pins      make --no-print-directory check_pins PINS_ODB=build/flow/results/asap7/abelia_fim/base/3_place.odb \
@@ -68,6 +81,14 @@ else
   echo "FAIL  function, log $out/function.log"
 fi
 tail -n 12 "$out/function.log"
+if wait "$revision_job"; then
+  passed=$((passed + 1))
+  echo "PASS  revision function (design, bench, coverage, mutants)"
+else
+  failed=$((failed + 1))
+  echo "FAIL  revision function, log $out/revision_function.log"
+fi
+tail -n 12 "$out/revision_function.log"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

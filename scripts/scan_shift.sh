@@ -12,7 +12,7 @@ set -u
 default=build/flow/results/asap7/abelia_fim/base/6_final.odb
 odb=$(realpath -ms "${1:-$(dirname "$0")/../$default}")
 cd "$(dirname "$0")/.."
-out=build/scan_shift/$(basename "$odb" .odb)
+out=build/scan_shift/$(basename "$(dirname "$odb")")_$(basename "$odb" .odb)
 kit=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
 memory_model=build/platform/asap7/verilog/fakeram_256x64.v
 start=$SECONDS

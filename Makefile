@@ -237,13 +237,20 @@ check_spares:
 	    SPARES_DISTANCE_MAX=$$(sed -n 's/^export SPARE_COVER *= *//p' flow/config.mk) \
 	    openroad -exit -no_splash scripts/check_spares.tcl
 
-# check_spares on the placed database with one spare input left open
+# check_spares on the placed database with one spare input left open, and
+# with the reload guard's change file on the spares still tied
 check_spares_case:
 	openroad -exit -no_splash tests/cases/open_spare.tcl
 	@if $(MAKE) --no-print-directory check_spares SPARES_ODB=build/tests/open_spare.odb SPARES_REPORT= | tee build/tests/open_spare.log; then \
 	    echo "check_spares passed a spare gate with an open input"; exit 1; fi
 	@grep -q '^check_spares: FAIL spare_3_nand0/A is open$$' build/tests/open_spare.log || { echo "check_spares failed, but not on the open input"; exit 1; }
 	@echo "check_spares_case: check_spares failed on the open spare input"
+	@if $(MAKE) --no-print-directory check_spares SPARES_ODB=$(RESULTS)/3_place.odb SPARES_REPORT= \
+	    SPARES_CHANGES=eco/reload_guard.chg | tee build/tests/unused_spare.log; then \
+	    echo "check_spares passed the reload guard's spares still tied"; exit 1; fi
+	@grep -q '^check_spares: FAIL spare_57_inv0/A is on spare_57_lo, not on _01062_ as the change file says$$' build/tests/unused_spare.log || \
+	    { echo "check_spares failed, but not on a used spare still tied"; exit 1; }
+	@echo "check_spares_case: check_spares failed on the reload guard's spares still tied"
 
 # SLVT share of the final cells
 check_vt:

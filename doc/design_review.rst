@@ -13,8 +13,9 @@ with a failing case. The plan was fixed as the table says, and the
 specification and the interface document carry the fixes. A second review
 of the plan, made while the layout was closed, added R9 to R11, and the
 work on the layout's second release added R12 to R16. The review of the
-plan's faster grade added G1 to G3, and the review of its spare cells and
-changes on metal alone added S1 to S5. The bench runs are named by their
+plan's faster grade added G1 to G3, the review of its spare cells and
+changes on metal alone added S1 to S5, and the review of the reload-guard
+revision (release 1.4) added E1 to E3. The bench runs are named by their
 ``+test`` argument.
 
 1. Findings
@@ -142,6 +143,24 @@ The findings, their fixes and their cover are listed below.
                  drives, which the design excludes; a         2.51% of cells against 28%).                 adds 31.6 to 34.0 ps to the loads it
                  ``NOR2xp33`` 12 um from its net costs 60 to                                               takes, the ``INVx2`` pair 80 um apart adds
                  90 ps at SS.                                                                              36.7 ps (integration notes, section 7)
+   E1   high     Release 1.3 allows an ordered update of one  The guard is opt-in: bit 4 of ``SET_LEVELS`` the patched bench, inside ``config`` and
+                 key in an enabled level. With a guard that   sets a reload-guard register, zero after     the random runs: every base case with the
+                 always acted, updating fence 255 of level 0  reset. While it is clear every request is as guard clear, the ordered update with the
+                 to K+0x100 made a lookup of K+0x80 report    in release 1.3.                              guard clear (valid, segment 254) and set
+                 valid 0 until a ``SET_LEVELS`` that such a                                                (level disabled), a guarded reload of 256
+                 host never sends.                                                                         keys with lookups 8 edges before, at the
+                                                                                                           next edge after and long after the first
+                                                                                                           ``LOAD_FENCE``, the re-enable; both
+                                                                                                           sign-off configurations of the revision
+   E2   medium   The metal stage had one results folder and   One flow variant per change file             ``make signoff`` on a clean clone builds
+                 stamp, so building the guard deleted the     (``metal_rehearsal`` and                     base, rehearsal and reload guard and signs
+                 rehearsal, and synthesis read the RTL of the ``metal_reload_guard``), each with its own   off the five configurations (run 1.4
+                 checkout, so equivalence of the guard failed results, logs and stamp. A source root for   clean, run record for release 1.4)
+                 at ``level_enable``.                         synthesis, and the patched copy synthesized
+                                                              as the flow variant ``reload_guard``.
+   E3   low      The design description holds 12 runs, the    The guard's cases go inside ``config`` and   the design and bench checks of both
+                 most that sign-off allows, and a total time  the random runs. The 12 runs take 1.08 s of  revision configurations
+                 bound, so a new run fails the design check.  the 40 s bound.
    ==== ======== ============================================ ============================================ ==========================================
 
 The budget review also put the one-cycle probe loop at about 780 ps at the

@@ -276,7 +276,67 @@ that takes 14 of a net's 28 loads, 2.7 um from their centre, adds 31.6 to
 36.7 ps at SS and 21.9 ps at FF (run 1.3 rehearsal). The base keeps at
 least +12.9 ps of hold at FF so that such a change needs no hold repair.
 
-8. What was not checked
+8. The reload-guard revision (release 1.4)
+==========================================
+
+The reload-guard revision adds one register to the configuration unit,
+made on the metal and via layers of release 1.3's layout with its spare
+cells (specification, section 12.3; interface, sections 4.3 and 8.3).
+Die, pins, supplies, cells and their places, the clock tree and every
+base mask are release 1.3's. Ports, latencies and intervals are
+unchanged. The revision has views of its own, written by ``make
+views_reload_guard`` into ``build/views_reload_guard``. Its two Liberty
+views are kept in ``views/reload_guard/``, and sign-off holds its
+abstract equal to the base's ``views/abelia_fim.lef``. Its timing models
+differ from the base's by up to 4.2 ps on the setup and hold arcs of
+``req_data[20]``, whose path to its register holds no changed net, and by
+under 0.7 ps on every other arc. The cause of the 4.2 ps was not traced.
+
+The change (``eco/reload_guard.chg``) takes nine spare cells from four
+clusters next to the configuration registers, listed below. The spare
+flip-flop keeps its place on scan chain 7 and its ungated clock branch
+(``clknet_leaf_64_clk_regs``), and its output drives the new loads beside
+its chain link. Each level enable's next state already came from an
+``OA211x2`` whose C input was the unit's reset term, and that input now
+takes an ``AOI22x1`` that also clears the enable while the guard is set
+and the level's decoded ``LOAD_FENCE`` (the D input of its
+``fence_write`` flip-flop) is high.
+
+.. table:: Spare cells taken by the reload guard
+
+   ======= ================== ==================================================
+   Cluster Cells              Function
+   ======= ================== ==================================================
+   57      ``flop0``          the guard register
+   57      ``inv0``, ``inv1`` ``SET_LEVELS`` taken, and the guard, true
+   57      ``oai0``, ``nor0`` the guard's next state: bit 4 on ``SET_LEVELS``,
+                              else held, cleared by reset
+   57      ``aoi0``           level 0 enable cleared
+   48      ``aoi0``           level 1 enable cleared
+   58      ``aoi0``           level 2 enable cleared
+   56      ``aoi0``           level 3 enable cleared
+   ======= ================== ==================================================
+
+The other 827 spare cells stay tied and fixed, and ``make check_spares``
+on the revision's database holds them as in the base and the nine used
+ones to the change file. The change was routed in 118 s at 8 threads
+over two rounds: the first left two corner-spacing markers against the
+held nets ``_00978_`` and ``_04994_``, which the second repaired. 27 nets
+were rerouted, the 25 changed nets and those two, and the wires of the
+other 43,316 nets are release 1.3's. The nearest new wire lies 4.1 um
+from a clock wire with the tree's double-spacing rule (``make
+check_clock_spacing``).
+
+The change adds delay only on the configuration unit's own paths. At SS
+and 952 ps the level enables' D inputs arrive 81 to 101 ps later than in
+release 1.3 and keep 467 to 506 ps of setup slack, and the four
+``fence_write`` D inputs arrive 16 to 32 ps later for the added load. The
+guard's own D input has 594 ps of setup slack at SS and 53 ps of hold
+at FF. These figures come from a timing session on the flow's parasitics
+of each final database (run 1.4 revision); the block's sign-off figures
+are those of the runs table.
+
+9. What was not checked
 =======================
 
 - The views have not been placed or timed in a real controller floorplan.
@@ -290,10 +350,17 @@ least +12.9 ps of hold at FF so that such a change needs no hold repair.
   much hold the block keeps there is not known. The block's own hold
   figures are those of sign-off on the block alone.
 - DRC is sampled on the windows that sign-off draws, not on the whole die.
-- The stage for changes on metal alone has carried only the rehearsal to
-  sign-off. Its route met no pin without an access point there, so the
-  fall-back that clears wires around such a pin has run only after route
-  logs with such a pin added by hand; on the rehearsal's database it
-  cleared 24 nets and routed them clean, and its next round stopped on two
-  checker markers. The views in ``views/`` are the base layout's; none have been
-  written for the rehearsal's layout.
+- The stage for changes on metal alone has carried the rehearsal and the
+  reload guard to sign-off. Neither route met a pin without an access
+  point, so the fall-back that clears wires around such a pin has run
+  only after route logs with such a pin added by hand; on the rehearsal's
+  database it cleared 24 nets and routed them clean, and its next round
+  stopped on two checker markers. The views in ``views/`` are the base
+  layout's and, in ``views/reload_guard/``, the revision's; none have
+  been written for the rehearsal's layout.
+- Two changes of the guard's RTL cannot be told apart at the ports, and
+  no bench run catches them: the guard without its reset (reset clears
+  the mask, and only a ``SET_LEVELS``, which also writes the guard, can
+  enable a level again), and the ``SET_LEVELS`` write taking priority
+  over the clear (the two never come in one cycle). Equivalence with the
+  patched RTL covers the gates; the bench does not.

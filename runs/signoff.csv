@@ -74,3 +74,53 @@ abelia_fim_metal,setup_slack_ns,0.018574
 abelia_fim_metal,synth_cells,38663
 abelia_fim_metal,timed_endpoints,28138
 abelia_fim_metal,wire_length_um,313642
+abelia_fim_reload_guard,bench_flush_latency_max,766
+abelia_fim_reload_guard,bench_lookup_latency_max,14
+abelia_fim_reload_guard,bench_lookup_latency_min,14
+abelia_fim_reload_guard,bench_merge_latency_max,823
+abelia_fim_reload_guard,bench_workload_cycles,9215
+abelia_fim_reload_guard,bench_workload_from_ns,1056.5
+abelia_fim_reload_guard,bench_workload_inserts,2304
+abelia_fim_reload_guard,bench_workload_lookups,768
+abelia_fim_reload_guard,bench_workload_to_ns,10270.5
+abelia_fim_reload_guard,cell_area_um2,5770.76
+abelia_fim_reload_guard,core_area_um2,24833.9
+abelia_fim_reload_guard,die_area_um2,26379.5
+abelia_fim_reload_guard,die_aspect_ratio,1.25019
+abelia_fim_reload_guard,excepted_endpoints,0
+abelia_fim_reload_guard,exceptions,2
+abelia_fim_reload_guard,hold_slack_ns,0.012944
+abelia_fim_reload_guard,insert_interval_cycles,3.99957
+abelia_fim_reload_guard,lookup_interval_cycles,11.9987
+abelia_fim_reload_guard,lookup_latency_spread,0
+abelia_fim_reload_guard,period_ns,1
+abelia_fim_reload_guard,power_mw,83.9529
+abelia_fim_reload_guard,setup_slack_ns,0.066574
+abelia_fim_reload_guard,synth_cells,38538
+abelia_fim_reload_guard,timed_endpoints,28140
+abelia_fim_reload_guard,wire_length_um,314005
+abelia_fim_reload_guard_1050,bench_flush_latency_max,766
+abelia_fim_reload_guard_1050,bench_lookup_latency_max,14
+abelia_fim_reload_guard_1050,bench_lookup_latency_min,14
+abelia_fim_reload_guard_1050,bench_merge_latency_max,823
+abelia_fim_reload_guard_1050,bench_workload_cycles,9215
+abelia_fim_reload_guard_1050,bench_workload_from_ns,1056.5
+abelia_fim_reload_guard_1050,bench_workload_inserts,2304
+abelia_fim_reload_guard_1050,bench_workload_lookups,768
+abelia_fim_reload_guard_1050,bench_workload_to_ns,10270.5
+abelia_fim_reload_guard_1050,cell_area_um2,5770.76
+abelia_fim_reload_guard_1050,core_area_um2,24833.9
+abelia_fim_reload_guard_1050,die_area_um2,26379.5
+abelia_fim_reload_guard_1050,die_aspect_ratio,1.25019
+abelia_fim_reload_guard_1050,excepted_endpoints,0
+abelia_fim_reload_guard_1050,exceptions,2
+abelia_fim_reload_guard_1050,hold_slack_ns,0.012944
+abelia_fim_reload_guard_1050,insert_interval_cycles,3.99957
+abelia_fim_reload_guard_1050,lookup_interval_cycles,11.9987
+abelia_fim_reload_guard_1050,lookup_latency_spread,0
+abelia_fim_reload_guard_1050,period_ns,0.952
+abelia_fim_reload_guard_1050,power_mw,88.0895
+abelia_fim_reload_guard_1050,setup_slack_ns,0.018574
+abelia_fim_reload_guard_1050,synth_cells,38538
+abelia_fim_reload_guard_1050,timed_endpoints,28140
+abelia_fim_reload_guard_1050,wire_length_um,314005

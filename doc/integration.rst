@@ -328,7 +328,7 @@ from a clock wire with the tree's double-spacing rule (``make
 check_clock_spacing``).
 
 The change adds delay only on the configuration unit's own paths. At SS
-and 952 ps the level enables' D inputs arrive 81 to 101 ps later than in
+and 952 ps the level enables' D inputs arrive 81 to 114 ps later than in
 release 1.3 and keep 467 to 506 ps of setup slack, and the four
 ``fence_write`` D inputs arrive 16 to 32 ps later for the added load. The
 guard's own D input has 594 ps of setup slack at SS and 53 ps of hold

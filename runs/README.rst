@@ -73,6 +73,8 @@ what each marked run read or ran.
    repin trial  6f6b541*   metal route  n/a     n/a       n/a      n/a       2     n/a            release_1_3.rst             7,36
    eco held 1   n/a        ECO route    n/a     n/a       n/a      n/a       4     n/a            release_1_3.rst             7,33
    eco held 2   n/a        ECO route    n/a     n/a       n/a      n/a       410   n/a            release_1_3.rst             7,33
+   1.4 probe    7c69ec9    final        +583.6  n/a       n/a      n/a       n/a   n/a            release_1_4.rst             37
+   1.4 revision 4215df2    sign-off     +18.6   0         +12.9    0         0     5,770.8        release_1_4.rst             38
    ============ ========== ============ ======= ========= ======== ========= ===== ============== =========================== ======
 
 Notes:
@@ -165,3 +167,10 @@ Notes:
     database after a route log naming one pin, with 19a0f71's stage and
     with 6f6b541's (scratch copy, 6 threads); DRC is the checker's markers
     at the rerouted nets after the second round with 6f6b541's.
+37. Slack at SS and 952 ps on the pins that the reload guard touches,
+    read from release 1.3's final database and flow SPEF; WNS is the
+    worst of them (``level_enable[3]`` D).
+38. The revision's metal stage on build 1's folder with b5f6e9a's flow,
+    then ``signoff run --record`` of both revision configurations at
+    4215df2's bench (7 threads each); WNS and hold at 952 ps. Cells
+    added, removed, moved and resized 0, 27 nets rerouted.

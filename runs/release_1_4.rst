@@ -1,0 +1,193 @@
+..
+   ==========================================================================
+   release_1_4.rst  Reload-guard revision on metal alone
+   ==========================================================================
+
+==================================================
+Run record: the reload-guard revision
+==================================================
+
+Release 1.4 adds the reload guard to the configuration unit on the metal
+of release 1.3's layout (specification, section 12.3). The base layout,
+its RTL and its scripts stay as released. This record gives the choice
+of the gates, the build of the patched copy and of one flow variant per
+change file, the route of the change, the bench of the revision, its
+sign-off in both grades and the release run on a clean clone.
+
+1. Gates and spares (run 1.4 probe)
+===================================
+
+The configuration unit's registers sit at about (48.5, 128.5) um. In the
+base's final netlist each ``level_enable[n]`` flip-flop takes its next
+state from an ``OA211x2``, (A1 | A2) & B & C, with A1 the inverted
+``set_levels_valid`` (``_01062_``), A2 request bit n, B the hold term and
+C the unit's inverted reset (``_06293_``). The D input of each
+``fence_write[n]`` flip-flop is the level's decoded ``LOAD_FENCE``,
+already gated by reset (``_06886_``, ``_06885_``, ``_06884_``,
+``_09855_``). Request bit 4 is ``request_fields[4]``, and the unit's
+reset, true, is ``_27104_``. The change therefore moves each ``OA211x2``'s
+C input to an ``AOI22x1`` that gives !(reset | guard & decode), with B2 on
+its cluster's high tie, and builds the guard's next state,
+!reset & (``SET_LEVELS`` ? bit 4 : guard), from two ``INVx2``, one
+``OAI22x1`` and one ``NOR2x1``. The spare flip-flop stores the guard as
+the RTL does, so that equivalence matches it as it stands; it keeps its
+name.
+
+The 952 ps slack on the touched paths was read from the base's final
+database and flow SPEF at SS before the change file was written. Every
+touched pin had far more than the spares' detour (32 to 37 ps on the
+rehearsal) needs.
+
+.. table:: Setup slack at SS, 952 ps, in release 1.3's layout
+
+   ================================== ==============
+   Pin                                Setup slack
+   ================================== ==============
+   ``level_enable[0..3]`` D           +583.6 to +613.1 ps
+   ``fence_write[0..3]`` D            +598.7 to +611.1 ps
+   ``OA211x2`` C (reset term)         +662.5 to +663.5 ps
+   ``set_levels_valid`` QN            +721.1 ps
+   ``request_fields[4]`` QN           +706.0 ps
+   ================================== ==============
+
+The nearest clusters to the unit are 57 (7 um), 48 (11 um), 58 (16 um)
+and 56 (20 um). Each holds one ``AOI22x1``, so the four level clears take
+one cluster each, and cluster 57 also gives the guard and its logic: nine
+spare cells in all.
+
+2. Patched copy and flow variants
+=================================
+
+``make reload_guard_source`` copies ``rtl/``, ``model/`` and ``tb/`` into
+``build/reload_guard/src``, applies ``eco/reload_guard.patch`` there and
+writes a design description whose paths name the copy. ``make
+synth_reload_guard`` synthesizes it as the flow variant ``reload_guard``
+with the base's script. The synthesis stage takes its RTL from
+``SOURCE_ROOT`` (the checkout unless set) and hashes the files' contents,
+so the base's synthesis stayed up to date after the change (``make
+synth``: "synth is up to date"). The patched netlist holds 6,331
+registers, one more than the base's, among them
+``u_config.reload_guard$_SDFFE_PP0P_`` (37.6 s at 4 threads).
+
+``make metal`` builds each change file of ``eco/`` as the flow variant
+``metal_NAME`` with its own results, logs and stamp: ``metal_rehearsal``
+and ``metal_reload_guard``. The rehearsal, rebuilt under its new variant,
+routed its 8 nets in 65 s.
+
+3. Route of the change (run 1.4 revision)
+=========================================
+
+``make metal_variant METAL_CHANGES=eco/reload_guard.chg`` on run 1.3
+build 1's final database, 8 threads, took 632 s in all. The stage's
+report, first round:
+
+::
+
+   new nets: 8; changed nets: 25
+   route: 43318 held nets as special wires in 9 s
+   route: global route 2 s, detailed route 68 s on 8 threads, 0 router violations
+   checker violations at the rerouted nets: 2 in 7 boxes
+     Corner Spacing: net:_00978_ net:_27104_, M3 at (45.1620, 123.6290)
+     Corner Spacing: net:_04994_ net:spare_48_hi, M2 at (44.5550, 117.5400)
+   held nets: 43320 with the wire signatures of the base, 0 changed
+
+The two held nets went to the spaced list, and the second round let the
+router repair them with the changed nets' wires kept:
+
+::
+
+   route: global route 0 s, detailed route 48 s on 8 threads, 0 router violations
+   cells: 114388, placed as in the base
+   connections: as the change file says
+   rerouted nets with every pin on their wires: 27 of 27
+   rerouted nets: 27
+   route time: 118 s over 2 route sessions
+   PASS
+
+No route met a pin without access, so the fall-back ran no repin
+session. ``make check_clock_spacing METAL_CHANGES=eco/reload_guard.chg``
+put the nearest new wire 4.112 um from a clock wire with the tree's rule
+(M3, rule 0.036 um). On the rehearsal it read 0.054 um on M3; its bad
+case, an M4 wire of ``net7122`` one track from ``clknet_0_clk_regs``,
+failed at 0.024 um against 0.048 um.
+
+The added delay, read with the flow's SPEF of both final databases at
+952 ps:
+
+.. table:: Touched pins, release 1.3 against the revision
+
+   ============================== ================== ================== ==========
+   Pin                            Arrival at SS      Setup slack at SS  Hold at FF
+   ============================== ================== ================== ==========
+   ``level_enable[0..3]`` D       +81.5 to +114.3 ps +467.4 to +505.8   +43.8 ps
+   ``fence_write[0..3]`` D        +15.9 to +32.1 ps  +555.7 to +577.0   +38.8 ps
+   ``spare_57_flop0`` D (guard)   new                +593.9             +53.0 ps
+   ============================== ================== ================== ==========
+
+4. Bench of the revision
+========================
+
+The patch makes bit 4 of ``SET_LEVELS`` an argument of the model's
+request builder; the base bench filled it with noise, which with the
+patched RTL set the guard at random and failed ``config`` and both random
+runs. Guard choices in the random runs come from a generator of their
+own, so every base run, both random seeds included, gives release 1.3's
+edges, results and beats. The guard's cases are a phase at the end of
+``config`` (ordered updates with the guard clear and set, a guarded
+reload of 256 keys with a lookup in 12 requests, lookups 8 edges before
+and at the next edge after the first ``LOAD_FENCE`` and long after, the
+re-enable, a fence to a disabled level, a ``SET_LEVELS`` during a
+reload, the guard cleared again, a reset in mid-reload), and the random
+runs set the guard at random.
+
+On the unpatched RTL the patched bench fails in ``config`` and both
+random runs, on the guard's cases alone, and passes the other nine runs.
+On the patched copy: design and bench pass, the 12 runs take 1.08 s of
+the 40 s bound (``config`` grows from 21,893 to 25,602 edges), lines and
+branches 100%, mutants 30 of 30 and 20 of 20.
+
+Eight mutants of the guard were also made by hand, since the draw put
+none there. Six are caught (guard stuck at 0 or 1, taken from bit 3,
+fence-valid term dropped, wrong level cleared, clear one edge late). Two
+are not, and no port test can catch them: the guard without its reset,
+and the ``SET_LEVELS`` write ahead of the clear. Equivalence covers the
+gates for both.
+
+5. Sign-off of the revision (run 1.4 revision)
+==============================================
+
+``signoff run`` of both configurations with ``--record``, 7 threads each,
+one after the other, on the build folder of run 1.3 build 1 with the
+revision's stages added:
+
+::
+
+   SIGNOFF PASS abelia_fim_reload_guard: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS abelia_fim_reload_guard_1050: 30 passed; not applicable: antenna, levels, faults, record
+
+``frozen`` passed its six kept items, with cells added, removed, moved
+and resized all 0 and 27 nets rerouted. Equivalence and the RTL
+comparison passed on the patched RTL without renaming the spare
+flip-flop.
+
+.. table:: The revision at sign-off against release 1.3
+
+   ============================== ================= =================
+   Figure                         Revision          Release 1.3
+   ============================== ================= =================
+   setup at SS, 1,000 ps          +66.6 ps          +66.6 ps
+   setup at SS, 952 ps            +18.6 ps          +18.6 ps
+   hold SS / TT / FF, ``func``    +32.6 / +19.7 /   the same
+                                  +12.9 ps
+   hold SS / TT / FF, ``shift``   +32.6 / +22.9 /   the same
+                                  +13.0 ps
+   power at TT, 1,000 / 952 ps    83.95 / 88.09 mW  83.95 / 88.09 mW
+   IR drop, 1,000 / 952 ps        2.11% / 2.22%     2.11% / 2.22%
+   latency, lookup/merge/flush    14, 823, 766      the same
+   synthesized cells              38,538            38,663
+   wire length                    314,005 um        313,597 um
+   ============================== ================= =================
+
+The worst setup and hold paths are the base's, so the figures equal
+release 1.3's to the picosecond. The workload never sets the guard, and
+the nine spares' activity does not move power at the printed precision.

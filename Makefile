@@ -376,12 +376,15 @@ check_cases:
 # Everything from a clean checkout to GDS and views, both changes on metal
 # alone, the project's own checks, then the whole sign-off run of the five
 # configurations (both grades of the base layout, the rehearsal, both
-# grades of the reload-guard revision), side by side at three threads
+# grades of the reload-guard revision), three at a time at four threads
 # each, or one after the other with --record, since each writes
-# runs/signoff.csv. Every step runs; any failure fails.
-SIGNOFF_NAMES ?= abelia_fim abelia_fim_1050 abelia_fim_metal abelia_fim_reload_guard abelia_fim_reload_guard_1050
-SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS  ?= 3
+# runs/signoff.csv. Five at a time ran out of memory: the kernel killed a
+# 6.8 GB router of one run's routing check. Every step runs; any failure
+# fails.
+SIGNOFF_NAMES    ?= abelia_fim abelia_fim_1050 abelia_fim_metal abelia_fim_reload_guard abelia_fim_reload_guard_1050
+SIGNOFF_FLAGS    ?=
+SIGNOFF_JOBS     ?= 4
+SIGNOFF_PARALLEL ?= $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,3)
 
 signoff: views metal synth_reload_guard views_reload_guard
 	@rm -f $(WORK)/signoff_failed
@@ -390,14 +393,13 @@ signoff: views metal synth_reload_guard views_reload_guard
 	    $(MAKE) --no-print-directory $$step || echo $$step >>$(WORK)/signoff_failed; \
 	done
 	scripts/xcheck.sh || echo xcheck >>$(WORK)/signoff_failed
-	pids=(); for name in $(SIGNOFF_NAMES); do \
-	    signoff run signoff/$$name.toml --out build/signoff/$$name -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	        >$(WORK)/signoff_$$name.log 2>&1 & pids+=($$!); \
-	    $(if $(findstring --record,$(SIGNOFF_FLAGS)),wait $$! || true;) \
+	for name in $(SIGNOFF_NAMES); do \
+	    while (( $$(jobs -rp | wc -l) >= $(SIGNOFF_PARALLEL) )); do wait -n || true; done; \
+	    { signoff run signoff/$$name.toml --out build/signoff/$$name -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	          >$(WORK)/signoff_$$name.log 2>&1 || echo signoff:$$name >>$(WORK)/signoff_failed; } & \
 	done; \
-	for index in $${!pids[@]}; do \
-	    name=$$(echo $(SIGNOFF_NAMES) | cut -d' ' -f$$(( index + 1 ))); \
-	    wait $${pids[$$index]} || echo signoff:$$name >>$(WORK)/signoff_failed; \
+	wait; \
+	for name in $(SIGNOFF_NAMES); do \
 	    echo "== signoff $$name"; tail -n 25 $(WORK)/signoff_$$name.log; \
 	done
 	@if [[ -s $(WORK)/signoff_failed ]]; then echo "make signoff: failed: $$(tr '\n' ' ' <$(WORK)/signoff_failed)"; exit 1; fi

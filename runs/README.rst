@@ -10,8 +10,9 @@ Runs
 Each run that decided something has a row here and a record of its own.
 Figures are at the slow corner unless a column says otherwise; hold is at
 the fast corner, except where a note says otherwise. ``signoff.csv``
-holds the figures that ``make signoff SIGNOFF_FLAGS=--record`` wrote in
-the run of the latest release. A commit with a star marks a run made with
+holds the figures that sign-off's ``--record`` wrote: those of the base
+and the rehearsal in release 1.3's run, those of the reload-guard
+revision in run 1.4 revision. A commit with a star marks a run made with
 an earlier version of that commit's files. The notes under the table say
 what each marked run read or ran.
 
@@ -75,6 +76,8 @@ what each marked run read or ran.
    eco held 2   n/a        ECO route    n/a     n/a       n/a      n/a       410   n/a            release_1_3.rst             7,33
    1.4 probe    7c69ec9    final        +583.6  n/a       n/a      n/a       n/a   n/a            release_1_4.rst             37
    1.4 revision 4215df2    sign-off     +18.6   0         +12.9    0         0     5,770.8        release_1_4.rst             38
+   1.4 clean    f69d49a    sign-off     +18.6   0         +12.9    0         0     5,770.8        release_1_4.rst             39
+   1.4 clean 2  ce316f8    sign-off     +18.6   0         +12.9    0         0     5,770.8        release_1_4.rst             40
    ============ ========== ============ ======= ========= ======== ========= ===== ============== =========================== ======
 
 Notes:
@@ -174,3 +177,12 @@ Notes:
     then ``signoff run --record`` of both revision configurations at
     4215df2's bench (7 threads each); WNS and hold at 952 ps. Cells
     added, removed, moved and resized 0, 27 nets rerouted.
+39. ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` on a clean clone
+    with an empty build folder (7,304 s): base, rehearsal and reload guard
+    built, final DEFs of base and rehearsal equal release 1.3's; four
+    configurations SIGNOFF PASS, and the rehearsal's routing check failed
+    when the kernel killed its router for want of memory (five sign-off
+    runs at once).
+40. The same command in that folder on ce316f8, which runs three sign-off
+    configurations at a time (1,870 s, every stage up to date by hash):
+    the five configurations SIGNOFF PASS, lock and record included.

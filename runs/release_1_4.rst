@@ -191,3 +191,80 @@ flip-flop.
 The worst setup and hold paths are the base's, so the figures equal
 release 1.3's to the picosecond. The workload never sets the guard, and
 the nine spares' activity does not move power at the printed precision.
+
+6. Release run on a clean clone (runs 1.4 clean and 1.4 clean 2)
+=================================================================
+
+A clean clone of commit f69d49a, with the locked files beside it and an
+empty build folder, ran ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release`` in 7,304 s. Every stage was built from
+nothing:
+
+.. table:: Stage times of run 1.4 clean
+
+   ============================ ========== ===============================
+   Stage                        Time       Note
+   ============================ ========== ===============================
+   synth, floorplan, place      37, 38,
+                                181 s
+   cts                          287 s
+   route                        2,378 s
+   eco                          1,725 s
+   final                        136 s
+   ``metal_rehearsal``          384 s      route 54 s, one round
+   ``metal_reload_guard``       567 s      route 97 s, two rounds
+   ``reload_guard`` synthesis   35 s
+   ============================ ========== ===============================
+
+The final DEFs of the base and of the rehearsal are byte for byte those
+of run 1.3 clean 2 (release 1.3), and the reload guard's is byte for byte
+that of run 1.4 revision. Every project check passed, the revision's
+included. Four configurations signed off:
+
+::
+
+   SIGNOFF PASS abelia_fim: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS abelia_fim_1050: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF FAIL abelia_fim_metal (not signed off): 29 passed; failed: routing; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS abelia_fim_reload_guard: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS abelia_fim_reload_guard_1050: 31 passed; not applicable: antenna, levels, faults
+
+The rehearsal's routing check did not fail on the layout: its router
+was killed (``openroad exited with -9``), and the kernel log reads "Out
+of memory: Killed process 14155 (openroad.bin) ... anon-rss:6847428kB".
+``make signoff`` ran the five configurations at once at three threads
+each, and together they passed the machine's 48 GB. Commit ce316f8 runs
+them three at a time at four threads, as the three of release 1.3 ran.
+A second build from an empty folder takes two hours, so the same folder,
+every stage up to date by hash, ran ``make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--release`` again on ce316f8 (run 1.4 clean 2).
+
+Run 1.4 clean 2 ended in 1,870 s with every stage and both metal variants
+up to date, the views written again, every project check passed and the
+five configurations signed off, lock and record included:
+
+::
+
+   SIGNOFF PASS abelia_fim: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS abelia_fim_1050: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS abelia_fim_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS abelia_fim_reload_guard: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS abelia_fim_reload_guard_1050: 31 passed; not applicable: antenna, levels, faults
+
+Its figures equal run 1.4 revision's and release 1.3's: setup at SS
++66.6 ps at 1,000 ps and +18.6 ps at 952 ps, hold at FF +12.9 ps, power
+83.95 and 88.09 mW, IR drop 2.11% and 2.22%, in the base and in the
+revision alike.
+
+7. What was not done
+====================
+
+- The release run from an empty folder did not sign off the rehearsal,
+  for want of memory (section 6); the rehearsal's sign-off in run 1.4
+  clean 2 read the database that run built.
+- The router was not given the clock nets' double-spacing rule for a
+  change; ``make check_clock_spacing`` measures the result instead.
+- The two guard mutants that the ports cannot show (section 4) rest on
+  equivalence alone.
+- The 4.2 ps change of ``req_data[20]``'s arcs in the revision's timing
+  models was not traced.

@@ -25,7 +25,7 @@ METAL_SPACED  := $(WORK)/objects/asap7/abelia_fim/$(METAL_VARIANT)/6_0_metal_spa
 METAL_REPORT  := $(WORK)/reports/asap7/abelia_fim/$(METAL_VARIANT)/6_0_metal.rpt
 METAL_STAMP   := $(WORK)/stamps/$(METAL_VARIANT)/metal
 METAL_IN       = $(METAL_BASE)/6_final.odb $(METAL_BASE)/6_final.sdc $(METAL_CHANGES) \
-                 flow/metal_eco.tcl flow/route_common.tcl flow/metal.mk flow/global_route.tcl \
+                 flow/metal_eco.tcl flow/route_common.tcl flow/change_file.tcl flow/metal.mk flow/global_route.tcl \
                  flow/layer_rc.tcl flow/final_timing.tcl flow/stage_report.tcl
 
 METAL_ORFS = env OMP_NUM_THREADS=$(METAL_CORES) $(MAKE) --no-print-directory -C $(FLOW_HOME) \

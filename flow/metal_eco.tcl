@@ -22,8 +22,9 @@ set spaced_file   [file join $::env(OBJECTS_DIR) 6_0_metal_spaced.txt]
 set rerouted_file [file join $::env(OBJECTS_DIR) 6_0_metal_rerouted.txt]
 set times_file    [file join $::env(OBJECTS_DIR) 6_0_metal_times.txt]
 
-# wire_signature and access_failures
+# wire_signature and access_failures, and read_changes
 source [file join [file dirname [info script]] route_common.tcl]
+source [file join [file dirname [info script]] change_file.tcl]
 
 # Special wires of a supply net, box by box
 proc supply_signature {net} {
@@ -39,33 +40,6 @@ proc supply_signature {net} {
         }
     }
     return [sha2::sha256 [join $data ,]]
-}
-
-# Change lines as {line kind instance pin net}
-proc read_changes {path} {
-    if {![file readable $path]} {
-        error "metal: no change file $path"
-    }
-    set channel [open $path]
-    set lines [split [read $channel] \n]
-    close $channel
-    set changes {}
-    set number 0
-    foreach line $lines {
-        incr number
-        set text [string trim [regsub {#.*$} $line {}]]
-        if {$text eq ""} {
-            continue
-        }
-        if {![regexp {^(connect|drive|move)\s+(\S+)/([^/\s]+)\s+(\S+)$} $text -> kind inst pin net]} {
-            error "metal: [file tail $path] line $number not understood: $text"
-        }
-        lappend changes [list $number $kind $inst $pin $net]
-    }
-    if {[llength $changes] == 0} {
-        error "metal: [file tail $path] holds no change"
-    }
-    return $changes
 }
 
 # Placement of every cell, and the net of every signal pin

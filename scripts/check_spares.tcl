@@ -41,29 +41,19 @@ proc um {value} {
 }
 
 # Spare pins that the change file uses, with their nets
+source [file join [file dirname [info script]] .. flow change_file.tcl]
 set used [dict create]
 if {$changes ne ""} {
-    if {![file readable $changes]} {
-        puts "check_spares: FAIL no change file $changes"
+    if {[catch {read_changes $changes} lines]} {
+        puts "check_spares: FAIL $lines"
         exit 1
     }
-    set channel [open $changes]
-    set number 0
-    foreach line [split [read $channel] \n] {
-        incr number
-        set text [string trim [regsub {#.*$} $line {}]]
-        if {$text eq ""} {
-            continue
-        }
-        if {![regexp {^(connect|drive|move)\s+(\S+)/([^/\s]+)\s+(\S+)$} $text -> kind inst pin net]} {
-            puts "check_spares: FAIL [file tail $changes] line $number not understood: $text"
-            exit 1
-        }
+    foreach entry $lines {
+        lassign $entry number kind inst pin net
         if {$kind ne "move"} {
             dict set used $inst/$pin $net
         }
     }
-    close $channel
     if {[dict size $used] == 0} {
         puts "check_spares: FAIL [file tail $changes] uses no spare pin"
         exit 1

@@ -71,24 +71,20 @@ step spares    make --no-print-directory check_spares SPARES_ODB=build/flow/resu
   SPARES_REPORT="$out/spares_place.txt"
 step open_spare make --no-print-directory check_spares_case
 
-# Function group result
-start=$SECONDS
-if wait "$function_job"; then
-  passed=$((passed + 1))
-  echo "PASS  function (lock, design, bench, coverage, mutants)"
-else
-  failed=$((failed + 1))
-  echo "FAIL  function, log $out/function.log"
-fi
-tail -n 12 "$out/function.log"
-if wait "$revision_job"; then
-  passed=$((passed + 1))
-  echo "PASS  revision function (design, bench, coverage, mutants)"
-else
-  failed=$((failed + 1))
-  echo "FAIL  revision function, log $out/revision_function.log"
-fi
-tail -n 12 "$out/revision_function.log"
+# Function group results
+background() {
+  local job=$1 name=$2 log=$3
+  if wait "$job"; then
+    passed=$((passed + 1))
+    echo "PASS  $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  ${name%% (*}, log $log"
+  fi
+  tail -n 12 "$log"
+}
+background "$function_job" "function (lock, design, bench, coverage, mutants)" "$out/function.log"
+background "$revision_job" "revision function (design, bench, coverage, mutants)" "$out/revision_function.log"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

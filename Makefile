@@ -70,7 +70,7 @@ ECO_IN       = $(STAMPS)/route flow/eco.tcl flow/route_common.tcl flow/clock_pin
 FINAL_IN     = $(STAMPS)/eco flow/layer_rc.tcl flow/final_timing.tcl flow/stage_report.tcl
 
 .PHONY: all platform synth reload_guard_source synth_reload_guard floorplan place cts route eco final views write_views views_reload_guard reload_guard_checks picture cell_counts check_withdrawn check_floorplan check_cases \
-        check_vt check_spares check_spares_case check_ir_sources scan_shift check_pins check_pins_case path_classes clock_figures check_views hold_cells \
+        check_vt check_spares check_spares_case check_ir_sources scan_shift check_pins check_pins_case path_classes clock_figures check_views check_scan_en check_scan_en_case hold_cells \
         check_clock_spacing check_clock_spacing_case early signoff clean_flow
 
 all: place
@@ -326,6 +326,25 @@ check_clock_spacing:
 	CLOCK_SPACING_ODB=$(CLOCK_SPACING_ODB) CLOCK_SPACING_REROUTED=$(CLOCK_SPACING_REROUTED) \
 	    openroad -exit -no_splash scripts/check_clock_spacing.tcl
 
+# Paths from scan_en to every scan flip-flop's and clock gate's SE pin in
+# the shift mode, both corners (scripts/check_scan_en.tcl)
+SCAN_EN_RESULTS ?= $(RESULTS)
+SCAN_EN_SDC     ?= constraints/shift.sdc
+
+check_scan_en:
+	@failed=0; for corner in slow fast; do \
+	    SCAN_EN_CORNER=$$corner SCAN_EN_RESULTS=$(SCAN_EN_RESULTS) SCAN_EN_SDC=$(SCAN_EN_SDC) \
+	        sta -no_splash -exit -threads 4 scripts/check_scan_en.tcl || failed=1; \
+	done; exit $$failed
+
+# check_scan_en with scan_en held at 1 in the shift mode
+check_scan_en_case:
+	@if $(MAKE) --no-print-directory check_scan_en SCAN_EN_SDC=tests/cases/shift_held.sdc | tee build/tests/shift_held.log; then \
+	    echo "check_scan_en passed a shift mode that holds scan_en"; exit 1; fi
+	@grep -q '^check_scan_en: FAIL slow setup: 6434 of 6434 enable pins have no timed path from scan_en' build/tests/shift_held.log || \
+	    { echo "check_scan_en failed, but not on the untimed enables"; exit 1; }
+	@echo "check_scan_en_case: check_scan_en failed on the held scan_en"
+
 # check_clock_spacing on the rehearsal with an M4 wire of net7122 one track
 # from a clock wire
 check_clock_spacing_case:
@@ -368,7 +387,8 @@ check_cases:
 	$(MAKE) --no-print-directory check_pins_case
 	$(MAKE) --no-print-directory check_spares_case
 	$(MAKE) --no-print-directory check_clock_spacing_case
-	@echo "check_cases: all ten checks failed on their bad inputs"
+	$(MAKE) --no-print-directory check_scan_en_case
+	@echo "check_cases: all eleven checks failed on their bad inputs"
 
 # ==========================================================================
 # Sign-off
@@ -389,7 +409,7 @@ SIGNOFF_PARALLEL ?= $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,3)
 signoff: views metal synth_reload_guard views_reload_guard
 	@rm -f $(WORK)/signoff_failed
 	for step in check_withdrawn check_floorplan check_vt check_spares check_spares_case check_ir_sources scan_shift check_pins check_views hold_cells \
-	            check_clock_spacing check_clock_spacing_case reload_guard_checks; do \
+	            check_clock_spacing check_clock_spacing_case check_scan_en check_scan_en_case reload_guard_checks; do \
 	    $(MAKE) --no-print-directory $$step || echo $$step >>$(WORK)/signoff_failed; \
 	done
 	scripts/xcheck.sh || echo xcheck >>$(WORK)/signoff_failed
@@ -433,6 +453,7 @@ reload_guard_checks: reload_guard_source
 	    SPARES_CHANGES=eco/reload_guard.chg || echo check_spares >>$(WORK)/reload_guard_failed
 	$(MAKE) --no-print-directory scan_shift SCAN_ODB=$(REVISION_RESULTS)/6_final.odb || echo scan_shift >>$(WORK)/reload_guard_failed
 	$(MAKE) --no-print-directory check_clock_spacing METAL_CHANGES=eco/reload_guard.chg || echo check_clock_spacing >>$(WORK)/reload_guard_failed
+	$(MAKE) --no-print-directory check_scan_en SCAN_EN_RESULTS=$(REVISION_RESULTS) || echo check_scan_en >>$(WORK)/reload_guard_failed
 	$(MAKE) --no-print-directory check_views VARIANT=$(REVISION_VARIANT) VIEWS=$(REVISION_VIEWS) || echo check_views >>$(WORK)/reload_guard_failed
 	scripts/xcheck.sh $(REVISION_SOURCE)/rtl || echo xcheck >>$(WORK)/reload_guard_failed
 	@if [[ -s $(WORK)/reload_guard_failed ]]; then echo "reload_guard_checks: failed: $$(tr '\n' ' ' <$(WORK)/reload_guard_failed)"; exit 1; fi

@@ -12,8 +12,11 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
-# Scan shift is on for the whole mode
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held here. It switches in this mode, between the shift
+# cycles and the capture cycle, so its paths to the SE pin of every scan
+# flip-flop and to every clock gate's test enable are timed like any
+# input, against the 40% budget below. This is the one mode that times
+# them: the functional mode holds scan_en at 0 (constraints/func.sdc).
 
 # ==========================================================================
 # Interfaces

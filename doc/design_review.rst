@@ -15,7 +15,8 @@ of the plan, made while the layout was closed, added R9 to R11, and the
 work on the layout's second release added R12 to R16. The review of the
 plan's faster grade added G1 to G3, the review of its spare cells and
 changes on metal alone added S1 to S5, and the review of the reload-guard
-revision (release 1.4) added E1 to E3. The bench runs are named by their
+revision (release 1.4) added E1 to E3, and the review of the sign-off
+modes added T1. The bench runs are named by their
 ``+test`` argument.
 
 1. Findings
@@ -161,6 +162,12 @@ The findings, their fixes and their cover are listed below.
    E3   low      The design description holds 12 runs, the    The guard's cases go inside ``config`` and   the design and bench checks of both
                  most that sign-off allows, and a total time  the random runs. The 12 runs take 1.08 s of  revision configurations
                  bound, so a new run fails the design check.  the 40 s bound.
+   T1   high     The shift mode held ``scan_en`` at 1 by case The shift mode leaves ``scan_en`` free and   ``make check_scan_en``: all 6,434 enable
+                 analysis, and the functional mode at 0, so   times it against its 40% budget; the         pins timed from ``scan_en`` and met at SS
+                 sign-off timed no path from it in any mode:  functional mode still holds it at 0. The     and FF (``check_scan_en_case`` fails with
+                 the net to 6,406 SE pins and 28 clock gates' models are written with ``scan_en`` free, so ``scan_en`` held); the five sign-off
+                 test enables had no delay bound, and the     they carry its arcs.                         configurations; ``make check_views``
+                 timing models had no ``scan_en`` arc.
    ==== ======== ============================================ ============================================ ==========================================
 
 The budget review also put the one-cycle probe loop at about 780 ps at the

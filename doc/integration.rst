@@ -49,7 +49,13 @@ and loads, since a driving cell on ``clk`` would be counted into every
 arc and an output load into every clock-to-output delay. The top brings
 its own drivers and loads. The constraints are the flow's, at 952 ps; the
 models' arcs (setup, hold, clock-to-output and the clock tree's) do not
-depend on the period, so one pair serves both grades.
+depend on the period, so one pair serves both grades. ``scan_en`` is
+released from the functional case analysis while the models are
+written, so that they carry its setup and hold arcs (at SS setup
+2,182 ps rising and 2,052 ps falling, hold 179 and 186 ps, from the
+``clk`` pin): a top times them in its shift mode and holds ``scan_en``
+low in its functional mode. Every other arc is the same with
+``scan_en`` held or free.
 
 The models leave three things to the top, which times the slices flat or
 adds margin for them.
@@ -108,7 +114,7 @@ of each port path is 48 ps shorter than at 1,000 MHz.
    ==================== ===== ====== ========= ====================== =====================
    ``clk``              in    west   M4        y 125.18               clock, section 3
    ``rst_n``            in    west   M4        y 81.98                input, 400 ps outside
-   ``scan_en``          in    west   M4        y 82.08                low in ``func``
+   ``scan_en``          in    west   M4        y 82.08                4,000 ps in ``shift``
    ``req_valid``        in    west   M4        y 69.02                input, 400 ps outside
    ``req_data[255:0]``  in    west   M4        y 67.68 to 144.41      input, 400 ps outside
    ``req_ready``        out   west   M4        y 81.89                output, 400 ps outside
@@ -131,7 +137,22 @@ block's output is stable. Every output comes straight from a register
 through a buffer at the pin, and every input is buffered at the pin. The
 loads at sign-off were 4 fF on the west edge and 8 fF on the east edge,
 and every input was driven by a BUFx4. In shift mode (10 ns) every port
-has 4,000 ps outside the block, with ``scan_en`` held high.
+has 4,000 ps outside the block, and 0 ps for hold, with 8 fF on every
+port.
+
+``scan_en`` is timed in shift mode alone. It is held low in the
+functional mode, where sign-off sets it by case analysis and no path
+starts at it, so it has no functional budget. In shift mode it is an
+input like any other: it switches between the shift cycles and the
+capture cycle, and its paths to the SE pin of each of the 6,406 scan
+flip-flops and to the test enable of each of the 28 clock gates are
+timed against the 4,000 ps budget. ``make check_scan_en`` times every
+one of those 6,434 pins from ``scan_en`` at both corners (run 1.4
+release): setup +3,342.8 ps at SS and +4,408.4 ps at FF, hold +50.2 ps
+at SS and +32.2 ps at FF. Inside the block ``scan_en`` runs through a
+chain of placement buffers, so its last SE pin is reached about 2.5 ns
+after the pin at SS. A controller that switches ``scan_en`` for
+at-speed capture must allow for that; the block was not closed for it.
 
 3. Clocking
 ===========
@@ -190,8 +211,9 @@ The block has full scan in eight chains from ``scan_in[7:0]`` to
 the 76 spare flip-flops included (run 1.3 build 1; release 1.2: 791 and
 792). The kit's SDFH scan flop has only an inverted output, so the chains
 of 801 flops invert and those of 800 do not. ``scan_en`` must be held low in functional operation, where sign-off
-sets it by case analysis. In shift mode ``scan_en`` is high and ``clk``
-runs at 100 MHz. The memories are not on the chains.
+sets it by case analysis. In shift mode ``scan_en`` is high during the
+shift cycles and ``clk`` runs at 100 MHz; ``scan_en`` is timed there
+(section 2). The memories are not on the chains.
 
 5. Power
 ========
@@ -289,8 +311,14 @@ views_reload_guard`` into ``build/views_reload_guard``. Its two Liberty
 views are kept in ``views/reload_guard/``, and sign-off holds its
 abstract equal to the base's ``views/abelia_fim.lef``. Its timing models
 differ from the base's by up to 4.2 ps on the setup and hold arcs of
-``req_data[20]``, whose path to its register holds no changed net, and by
-under 0.7 ps on every other arc. The cause of the 4.2 ps was not traced.
+``req_data[20]`` and by under 0.7 ps on every other arc. The path of
+``req_data[20]`` to its register holds no changed net, and its wires are
+the base's, but its buffered net ``net6691`` now runs beside the new net
+``level_enable_keep_3``: the flow's SPEF gives them 2.67 fF of coupling,
+which the timer counts to ground, and ``net6691`` goes from 22.15 to
+23.98 fF, 4.19 ps later at SS (read from both final databases and flow
+SPEFs of run 1.4 release with OpenSTA, derates off, as the models are
+written).
 
 The change (``eco/reload_guard.chg``) takes nine spare cells from four
 clusters next to the configuration registers, listed below. The spare

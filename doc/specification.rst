@@ -505,9 +505,10 @@ are listed below.
    ======== ================= ============ =========== ===============================
    Mode     Period            Uncertainty  ``scan_en`` Port budgets
    ======== ================= ============ =========== ===============================
-   func     1.0 ns or 952 ps  30 / 8 ps    0           west in and out 400 ps, east
+   func     1.0 ns or 952 ps  30 / 8 ps    held at 0   west in and out 400 ps, east
                                                        in and out 450 ps, in both grades
-   shift    10 ns             30 / 8 ps    1           40% of the period
+   shift    10 ns             30 / 8 ps    timed       40% of the period, ``scan_en``
+                                                       included
    ======== ================= ============ =========== ===============================
 
 The port budgets stay in picoseconds at 952 ps, because the neighbours
@@ -530,14 +531,20 @@ registers: the merge leaf gates drive about 260 registers each over
 The latencies of both grades are those of release 1.1: lookup 14,
 merge 823 and flush 766 cycles.
 
-The flow leaves ``scan_en`` free in the functional mode, so that shift
-paths get hold repair. Its constraints then give paths from ``scan_en``
-no setup check (``set_false_path -setup -from scan_en``), since sign-off
-holds ``scan_en`` at 0 in the functional mode and times these paths only
-in the shift mode, at 10 ns. Without the exception the flow repaired
-``scan_en`` into every clock gate's test enable against a 400 ps input
-delay (-19.8 ps at global routing of release 1.1). Hold from ``scan_en``
-and every shift path stay timed in the flow.
+``scan_en`` is timed in the shift mode alone. The functional mode holds
+it at 0 by case analysis, so no path starts there. The shift mode leaves
+it free, since it switches there between the shift cycles and the
+capture cycle, and times its paths to the SE pin of every scan flip-flop
+and to every clock gate's test enable against the mode's port budget:
+4,000 ps after the mean clock arrival for setup, 0 ps for hold, at
+10 ns. The flow leaves ``scan_en`` free in its functional constraints,
+so that these paths and every shift path get hold repair, and gives
+paths from ``scan_en`` no setup check (``set_false_path -setup -from
+scan_en``), since sign-off times their setup only in the shift mode.
+Without the exception the flow repaired ``scan_en`` into every clock
+gate's test enable against a 400 ps input delay (-19.8 ps at global
+routing of release 1.1). The hand-off timing models carry ``scan_en``'s
+arcs for a top's own shift mode (integration notes, section 2).
 
 Timing is checked at SS and FF with 5% on-chip variation on cells and
 wires, and with 10% on the macros, which have only a typical view. Port

@@ -12,7 +12,8 @@ of release 1.3's layout (specification, section 12.3). The base layout,
 its RTL and its scripts stay as released. This record gives the choice
 of the gates, the build of the patched copy and of one flow variant per
 change file, the route of the change, the bench of the revision, its
-sign-off in both grades and the release run on a clean clone.
+sign-off in both grades, the release runs on clean clones, and the
+timing of ``scan_en`` in the shift mode.
 
 1. Gates and spares (run 1.4 probe)
 ===================================
@@ -256,15 +257,145 @@ Its figures equal run 1.4 revision's and release 1.3's: setup at SS
 83.95 and 88.09 mW, IR drop 2.11% and 2.22%, in the base and in the
 revision alike.
 
-7. What was not done
+7. Release run from an empty folder (run 1.4 release)
+=====================================================
+
+A clean clone of commit 68607a5, with the locked files beside it and an
+empty build folder, ran ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release`` in 8,715 s on a machine whose build folders of
+the earlier runs were gone. Every stage was built from nothing, and the
+five sign-off configurations ran three at a time at four threads:
+
+.. table:: Stage times of run 1.4 release
+
+   ============================ ========== ===============================
+   Stage                        Time       Note
+   ============================ ========== ===============================
+   synth, floorplan, place      43, 40,
+                                174 s
+   cts                          299 s
+   route                        2,950 s
+   eco                          1,794 s
+   final                        142 s
+   ``metal_rehearsal``          370 s      route 49 s, one round
+   ``metal_reload_guard``       584 s      route 102 s, two rounds
+   ``reload_guard`` synthesis   39 s
+   ============================ ========== ===============================
+
+Every project check passed, the revision's included, and the five
+configurations signed off, lock and record included:
+
+::
+
+   SIGNOFF PASS abelia_fim: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS abelia_fim_1050: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS abelia_fim_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS abelia_fim_reload_guard: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS abelia_fim_reload_guard_1050: 31 passed; not applicable: antenna, levels, faults
+
+Its figures equal run 1.4 clean 2's to the printed precision in every
+configuration: setup at SS +66.6 ps at 1,000 ps and +18.6 ps at 952 ps,
+hold at FF +12.9 ps in ``func`` and +13.0 ps in ``shift``, power 83.95
+and 88.09 mW, IR drop 2.11% and 2.22%, cell area 5,770.8 um2, wire
+length 313,597 um (base) and 314,005 um (revision). The build folders of
+runs 1.4 clean and 1.4 clean 2 were not on this machine, so the final
+DEFs were not compared byte for byte with theirs. The route stage took
+2,950 s against 2,378 s in run 1.4 clean, on another machine of the
+same kind. Both metal variants routed with the rounds and rerouted nets
+of run 1.4 clean: 8 nets in one round, and 25 changed plus 2 cleared
+nets in two.
+
+8. ``scan_en`` timed in the shift mode (run 1.4 scan enable)
+============================================================
+
+The shift mode held ``scan_en`` at 1 by case analysis for the whole
+mode, and the functional mode holds it at 0, so sign-off timed no path
+from ``scan_en`` in any mode, and the timing models had no arc for it.
+Commit 5d28c21 takes the case analysis out of ``constraints/shift.sdc``,
+so the shift mode times ``scan_en`` as an input against the 40% budget
+(4,000 ps for setup, 0 ps for hold, at 10 ns), and writes the timing
+models with ``scan_en`` released from the functional mode's case
+analysis. The flow's constraints are unchanged, so no stage reran.
+
+``make check_scan_en`` (``scripts/check_scan_en.tcl``) reads the flow's
+final netlist and SPEF at each corner under the shift constraints and
+holds that the SE pin of every scan flip-flop and of every clock gate is
+the end of a timed path from ``scan_en``, for setup and for hold, that
+no other pin is, and that each path is met. On run 1.4 release's base
+database:
+
+.. table:: Paths from ``scan_en`` in the shift mode (run 1.4 release)
+
+   ======== =========== ========================= ==========================
+   Corner   Endpoints   Setup, worst              Hold, worst
+   ======== =========== ========================= ==========================
+   SS       6,434       +3,342.8 ps, a merge      +50.2 ps, a spare
+                        payload register's SE     flip-flop's SE
+   FF       6,434       +4,408.4 ps, a merge leaf +32.2 ps, a spare
+                        clock gate's SE           flip-flop's SE
+   ======== =========== ========================= ==========================
+
+The 6,434 endpoints are the 6,406 scan flip-flops and the 28 clock
+gates. With the old case analysis added back
+(``tests/cases/shift_held.sdc``), the check fails with all 6,434 pins
+untimed (``make check_scan_en_case``, in ``make check_cases``, which ran
+its eleven cases on run 1.4 release's databases). Inside the block
+the worst setup path from ``scan_en`` passes 23 buffers, 19 of them a
+chain that placement's repair built, and at SS its last SE pin sees
+``scan_en`` 2.50 ns after the pin (sign-off's path report of run 1.4
+scan enable).
+
+The models written with ``scan_en`` free differ from the committed ones
+only by ``scan_en``'s setup and hold arcs, for the base and for the
+revision: at SS setup 2,182.5 / 2,051.9 ps and hold 179.2 / 185.9 ps
+(rise / fall), at FF setup 1,219.4 / 1,293.0 ps and hold 111.8 /
+118.8 ps. ``make check_views`` holds them to the block with 320 setup
+and 320 hold arcs (318 before).
+
+Sign-off of commit 5d28c21 in run 1.4 release's folder (run 1.4 scan
+enable): ``make views views_reload_guard``, every stage up to date by
+hash, then ``signoff run --record`` of the five configurations one after
+the other at 8 threads (2,402 s in all), since the record's endpoint and
+exception counts move:
+
+::
+
+   SIGNOFF PASS abelia_fim: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS abelia_fim_1050: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS abelia_fim_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS abelia_fim_reload_guard: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS abelia_fim_reload_guard_1050: 30 passed; not applicable: antenna, levels, faults, record
+
+.. table:: The shift mode at sign-off, base (run 1.4 scan enable)
+
+   ================================ ===================== =====================
+   Figure                           ``scan_en`` timed     ``scan_en`` held
+                                                          (run 1.4 release)
+   ================================ ===================== =====================
+   setup at SS / TT / FF, ``shift`` +3,345.6 / +4,089.9   +5,508.4 ps at SS
+                                    / +4,415.5 ps
+   hold at SS / TT / FF, ``shift``  +32.6 / +22.9 /       the same
+                                    +13.0 ps
+   timed endpoints                  34,572                28,138
+   exceptions                       1                     2
+   ================================ ===================== =====================
+
+The worst setup path in the shift mode is now one from ``scan_en``; the
+worst hold paths are the base's scan links, as before. Every functional
+figure, power and IR drop equal run 1.4 release's, and only the
+endpoint and exception counts changed in ``runs/signoff.csv``. The
+revision has two timed endpoints more than the base in every
+configuration, as before, and its shift figures are within 3 ps of the
+base's.
+
+
+9. What was not done
 ====================
 
-- The release run from an empty folder did not sign off the rehearsal,
-  for want of memory (section 6); the rehearsal's sign-off in run 1.4
-  clean 2 read the database that run built.
+- Run 1.4 clean, from an empty folder, did not sign off the rehearsal,
+  for want of memory (section 6); run 1.4 release, from an empty folder
+  on 68607a5, signed off all five (section 7).
 - The router was not given the clock nets' double-spacing rule for a
   change; ``make check_clock_spacing`` measures the result instead.
 - The two guard mutants that the ports cannot show (section 4) rest on
   equivalence alone.
-- The 4.2 ps change of ``req_data[20]``'s arcs in the revision's timing
-  models was not traced.

@@ -105,10 +105,10 @@ The findings, their fixes and their cover are listed below.
                  outline goal, and the pins moved with every  minus 1% of the core.                        both grades
                  netlist.
    G2   medium   The flow timed ``scan_en`` as a functional   The flow's constraints give paths from       the 952 ps path classes of run 1.2 build
-                 input (400 ps after the clock) into every    ``scan_en`` no setup check (sign-off holds   1's global route: the same with the flow's
-                 clock gate's test enable: -19.8 ps at 1,000  it at 0 in ``func`` and times it in          and with sign-off's constraints, no
-                 ps, near -68 ps at 952 ps, the flow's worst, ``shift``); hold from ``scan_en`` and every  ``scan_en`` class; shift hold at sign-off
-                 drawing repair onto paths that sign-off      shift path stay timed.                       +10.2 ps at FF (run 1.2 build 3)
+                 input (400 ps after the clock) into every    ``scan_en`` no setup check; hold from        1's global route: the same with the flow's
+                 clock gate's test enable: -19.8 ps at 1,000  ``scan_en`` and every shift path stay timed. and with sign-off's constraints, no
+                 ps, near -68 ps at 952 ps, the flow's worst, Sign-off holds ``scan_en`` at 0 in ``func``  ``scan_en`` class; shift hold at sign-off
+                 drawing repair onto paths that sign-off      and times it in ``shift`` alone (T1).        +10.2 ps at FF (run 1.2 build 3)
                  never times at the functional clock.
    G3   medium   The merge latency has no cycle to spare      The grade's locked limits hold lookup        the grade's goals at sign-off: 14, 823 and
                  (823). A fix for the merge enables that adds latency to 14, merge to 823 and flush to 766 766 cycles in run 1.2 build 3, goals

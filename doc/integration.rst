@@ -378,6 +378,10 @@ are those of the runs table.
   much hold the block keeps there is not known. The block's own hold
   figures are those of sign-off on the block alone.
 - DRC is sampled on the windows that sign-off draws, not on the whole die.
+- ``scan_en`` is timed at the shift mode's 10 ns only. Its paths were not
+  closed for a ``scan_en`` that switches at the functional clock, as
+  at-speed capture would need; they take about 2.5 ns inside the block
+  at SS (section 2).
 - The stage for changes on metal alone has carried the rehearsal and the
   reload guard to sign-off. Neither route met a pin without an access
   point, so the fall-back that clears wires around such a pin has run

@@ -544,7 +544,8 @@ scan_en``), since sign-off times their setup only in the shift mode.
 Without the exception the flow repaired ``scan_en`` into every clock
 gate's test enable against a 400 ps input delay (-19.8 ps at global
 routing of release 1.1). The hand-off timing models carry ``scan_en``'s
-arcs for a top's own shift mode (integration notes, section 2).
+arcs for a top's own shift mode (integration notes, section 1), and the
+integration notes give its budget (section 2).
 
 Timing is checked at SS and FF with 5% on-chip variation on cells and
 wires, and with 10% on the macros, which have only a typical view. Port

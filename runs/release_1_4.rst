@@ -388,6 +388,25 @@ revision has two timed endpoints more than the base in every
 configuration, as before, and its shift figures are within 3 ps of the
 base's.
 
+Then ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` on commit
+3960fd9 (these records and the documents; the same flow, constraints and
+sign-off files as 5d28c21) in that folder, every stage up to date by
+hash (run 1.4 final, 2,334 s): the views were written again and equal
+the committed ones, every project check passed (``check_scan_en`` on the
+base and on the revision, whose worst hold at SS reads +50.3 ps, and
+``check_scan_en_case``), and the five configurations signed off, lock
+and record included, with run 1.4 scan enable's figures:
+
+::
+
+   SIGNOFF PASS abelia_fim: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS abelia_fim_1050: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS abelia_fim_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS abelia_fim_reload_guard: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS abelia_fim_reload_guard_1050: 31 passed; not applicable: antenna, levels, faults
+
+No run from an empty folder has been made on 5d28c21 or later. Its flow
+inputs are 68607a5's, which run 1.4 release built from nothing.
 
 9. What was not done
 ====================

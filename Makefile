@@ -339,6 +339,7 @@ check_scan_en:
 
 # check_scan_en with scan_en held at 1 in the shift mode
 check_scan_en_case:
+	@mkdir -p build/tests
 	@if $(MAKE) --no-print-directory check_scan_en SCAN_EN_SDC=tests/cases/shift_held.sdc | tee build/tests/shift_held.log; then \
 	    echo "check_scan_en passed a shift mode that holds scan_en"; exit 1; fi
 	@grep -q '^check_scan_en: FAIL slow setup: 6434 of 6434 enable pins have no timed path from scan_en' build/tests/shift_held.log || \

@@ -199,12 +199,11 @@ top.
 =================
 
 ``rst_n`` is synchronous and active low. It must be sampled low at 4
-consecutive edges. During reset ``req_ready`` is low after the second
-edge at the latest, and ``result_valid`` and ``flush_valid`` are low after
-the third. After ``rst_n`` is first sampled high at edge f, ``req_ready``
-stays low through edge f + 3, so the first request is taken at f + 4 at
-the earliest. The memories keep their contents but are not used after reset
-(interface document, section 9).
+consecutive edges. The edges at which the outputs fall during reset are
+given in the interface document, section 9. After ``rst_n`` is first
+sampled high at edge f, ``req_ready`` stays low through edge f + 3, so the
+first request is taken at f + 4 at the earliest. The memories keep their
+contents but are not used after reset (interface document, section 9).
 
 The block has full scan in eight chains from ``scan_in[7:0]`` to
 ``scan_out[7:0]``. Chains 0 and 4 hold 800 flops and the others 801,

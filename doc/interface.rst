@@ -130,9 +130,11 @@ loaded.
 
 ``LOAD_FENCE`` writes one fence key into a level's summary. The host must
 load all 256 keys of a level before it enables the level, with the keys
-ascending by index (the load order itself is free), and should disable
-the level while it reloads it. A level whose keys are not ascending gives an undefined segment index but a
-valid result beat.
+ascending by index, equal neighbours allowed (the load order itself is
+free), and should disable the level while it reloads it. A level whose
+keys are not ascending gives an undefined segment index and valid bit for
+that level, with a zero byte whenever the valid bit is clear, in a valid
+result beat.
 
 ``SET_PAGE`` replaces the page address register. The register's value is
 bound to a run at the moment the run is closed (its 256th insert or a
@@ -260,13 +262,15 @@ every request waits, lookups too, until a record has been taken.
 
 ``req_ready`` is a register. Its next value depends on the state of the
 block and on ``req_valid`` and the opcode at the pins in the same cycle.
+The host may lower ``req_valid`` or change the request at any edge before
+it is taken.
 
 - After a lookup is taken at edge A, ``req_ready`` is low at edges A + 1
   to A + 7. A second lookup is therefore taken at A + 8 at the earliest,
   which keeps the probes of two lookups apart.
 - ``req_ready`` is also low at A + 8 when the lookup taken at A follows a
   lookup on the same frozen run by exactly 8 edges and the block is still
-  reading that run's page record with ``flush_ready`` high. The two lookups
+  reading that run's page record. The two lookups
   leave the frozen run's fingerprint memory no free slot, and the extra
   edge gives the flush one. Lookups offered every cycle are then taken 8
   and 9 edges apart in turn. The rule ends when the record's last entry has
@@ -275,11 +279,14 @@ block and on ``req_valid`` and the opcode at the pins in the same cycle.
   buffered, and A + 8 then stays open.
 - ``req_ready`` is also low while the block cannot take an insert: the
   filling run is full and no bank may open a new one, or a sealed run is
-  being padded. A free bank goes first to a closed run that waits for a
-  merge target. It is held for a new run only when no merge can start and
-  at most one run is filling or waits for its merge, so that every closed
-  run keeps a merge target. Because the port takes requests in order,
-  every request waits in that time, lookups too.
+  being padded, which keeps ``req_ready`` low for at most 261 - n edges
+  after a ``SEAL`` that closes a run of n entries. A free bank goes first
+  to a closed run that waits for a merge target. It is held for a new run
+  only when no merge can start and at most one run is filling or waits for
+  its merge, so that the rotation cannot lock. With the flush held back, a
+  closed run may wait for its merge target until the frozen run's record
+  has been sent. Because the port takes requests in order, every request
+  waits in that time, lookups too.
 - Nothing else lowers ``req_ready``.
 
 A bank is freed by the end of a merge, which the ports do not show, or by
@@ -376,7 +383,7 @@ level again.
    Guard clear                             every request as in release 1.3
    ``SET_LEVELS`` with bit n set during a  level n is enabled on the keys written up to then,
    guarded reload of level n               old and new mixed, so lookups taken after it get
-                                           an undefined segment byte n with valid bit n set.
+                                           an undefined segment byte n and valid bit n.
                                            The reload's next ``LOAD_FENCE`` disables level n
                                            again.
    Ports, ``req_ready``, latency,          as in release 1.3
@@ -413,3 +420,5 @@ and every page record not yet fully sent. A page record that was cut off
 by reset is not sent again. After reset the block holds no run, no level is
 enabled, the page address register is zero and every lookup misses until a
 run is frozen. The contents of the memories are kept but are not used.
+A level's 256 fence keys must be loaded again after a reset before the
+level is enabled.

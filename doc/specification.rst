@@ -324,8 +324,9 @@ the flush on the records sent while lookups arrive one in 12 cycles with
 ``flush_ready`` high. The merge count ends at the record's first beat,
 from which lookups search the new run (interface document, section 8.1).
 It holds the three merge passes, the swap and the first two reads of the
-record. The passes take a few edges more or fewer with the keys of the
-run, alike in both banks. The flush figure is the longest of those
+record. The passes make it between 821 and 825 edges with the keys of
+the run, 823 for the workload's keys, alike in both banks. The flush
+figure is the longest of those
 records.
 
 The lookup and the merge take the same edges in both banks. A probe reads
@@ -384,8 +385,10 @@ target.
 
 With ``flush_ready`` high and no lookups, an insert waits at ``req_ready``
 for one merge and the swap that frees a bank at most, about 1,130 edges in
-that example. The testbench fails a run in which an insert waits for more
-than three run periods (3,072 edges).
+that example. With ``flush_ready`` high, no request waits at
+``req_ready`` for more than three run periods (3,072 edges), with lookups
+or without, and the testbench fails a run in which an insert waits
+longer.
 
 A sealed run becomes frozen only after the frozen run's last beat has been
 taken on the flush port. If it is already waiting then, the swap happens at

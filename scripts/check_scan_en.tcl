@@ -43,22 +43,8 @@ foreach path [list $netlist $spef $sdc] {
 # ==========================================================================
 # Routed block at the corner, shift mode
 # ==========================================================================
-suppress_msg 1212
-set tag [dict get {slow SS fast FF} $corner]
-foreach vt {LVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-        set files [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*]
-        if {[llength $files] != 1} {
-            puts "check_scan_en: FAIL $corner: no single $group $vt $tag library in $platform"
-            exit 1
-        }
-        read_liberty [lindex $files 0]
-    }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-
-read_verilog $netlist
-link_design abelia_fim
+source [file join [file dirname [info script]] routed_block.tcl]
+read_routed_block check_scan_en $corner $platform $netlist
 
 set ::clock_tree_built 1
 source $sdc

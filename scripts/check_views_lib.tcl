@@ -50,23 +50,8 @@ foreach path [list $model $netlist $spef constraints/func.sdc scripts/check_view
 # ==========================================================================
 # Routed block at the corner
 # ==========================================================================
-# Cell libraries of the corner
-suppress_msg 1212
-set tag [dict get {slow SS fast FF} $corner]
-foreach vt {LVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-        set files [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*]
-        if {[llength $files] != 1} {
-            puts "check_views: FAIL $corner: no single $group $vt $tag library in $platform"
-            exit 1
-        }
-        read_liberty [lindex $files 0]
-    }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-
-read_verilog $netlist
-link_design abelia_fim
+source [file join [file dirname [info script]] routed_block.tcl]
+read_routed_block check_views $corner $platform $netlist
 
 # Constraints as the models are written
 set views_sdc constraints/func.sdc

@@ -324,7 +324,7 @@ the flush on the records sent while lookups arrive one in 12 cycles with
 ``flush_ready`` high. The merge count ends at the record's first beat,
 from which lookups search the new run (interface document, section 8.1).
 It holds the three merge passes, the swap and the first two reads of the
-record. The passes make it between 821 and 825 edges with the keys of
+record. The passes make it between 805 and 825 edges with the keys of
 the run, 823 for the workload's keys, alike in both banks. The flush
 figure is the longest of those
 records.
